@@ -1,0 +1,76 @@
+Integration notes
+=================
+
+The chip has two fbrx slices, one for each sector. Each slice takes the samples of its sector's 32 streams from the down-converter on its north edge and sends subcarrier results to the equalizer and turbo decoder on its south edge. Both slices sit on the configuration ring, which enters and leaves on the west edge.
+
+Stream numbering
+----------------
+
+Stream s is processed by lane s / 8 in group s mod 8, and the four streams of a group run in lockstep. A group whose streams have different bandwidths is processed once for each bandwidth, largest first, while the lanes of the other bandwidths wait. To keep every legal carrier mix inside the cycle budget, streams must be numbered as follows:
+
+- The two diversity branches of a carrier share a group. With four lanes, carrier c uses streams 8i + g and 8(i + 1) + g of one group g, for example streams 0 and 8.
+- Carriers of equal bandwidth are paired in a group, so that at most two groups mix bandwidths.
+- The groups that mix bandwidths take the highest group numbers (group 7, then 6).
+
+The worst legal mix under this rule, 15 carriers at 150 kHz and one at 100 kHz, takes about 22,130 cycles of the 24,000 allowed for one symbol, or about 23,400 in the last symbol of a burst (Specification, Cycle budget).
+
+Start-up
+--------
+
+1. Release ring_rst_n, then rst_n. The core clears its banks and pilot memory in 1,024 cycles, during which s_axis_tready is low.
+2. Load the tap memory (0x1000) and the coefficient memory (0x2000) over the ring. Each write occupies the memory request register until it has been carried out, and a write that finds the register full answers busy and must be repeated.
+3. Write BURST, NEXT_SYMBOL (index 0, load set) and BANDWIDTH0 to 3.
+4. Read SYMBOL_COUNT and write APPLY with count SYMBOL_COUNT + 1 and armed set. The configuration then applies at the next symbol start.
+5. Start the sample stream. The first symbol start opens symbol 0 of the first burst. The first three symbols of each stream read zeros for the part of their window that was not yet written.
+
+Changing the configuration
+--------------------------
+
+Staged registers take effect together at one symbol start, chosen by APPLY.count. A stall on the result port delays symbol starts but does not change their count, so the host should read SYMBOL_COUNT and arm a count at least two ahead of it. The new configuration then applies on the same symbol whether or not the equalizer stalls. Tap and coefficient writes take effect at no defined symbol and should be made only while no symbol is being processed.
+
+Resets
+------
+
+A core reset (rst_n) stops the core at once. Beats in flight on both AXI4-Stream ports are lost, the registers return to zero, all streams are off and the rings are cleared after release. The tap and coefficient memories keep their contents. The ring node keeps running, answers core accesses with status 2 while the core is in reset, and sets NODE_STATUS[0]. On seeing that bit the host must:
+
+1. clear NODE_STATUS[0] by writing 1,
+2. rewrite BURST and BANDWIDTH0 to 3,
+3. write NEXT_SYMBOL with the index that the next applied symbol has in its burst and load set, so that the rotation, the sync and pilot positions and the burst trailer are right again,
+4. arm APPLY as under start-up.
+
+Results before the applied symbol, and the estimates of a burst that a reset cut, are not valid. A ring reset (ring_rst_n) alone does not disturb the core or its registers. An access in progress during either reset lands whole or not at all (Interface, Resets).
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - s_axis_tdata, s_axis_tuser, s_axis_tvalid
+     - clk
+     - input delay 4.4 ns
+   * - s_axis_tready
+     - clk
+     - output delay 3.9 ns
+   * - m_axis_tdata, m_axis_tuser, m_axis_tlast, m_axis_tvalid
+     - clk
+     - output delay 3.9 ns
+   * - m_axis_tready
+     - clk
+     - input delay 5.3 ns, since ready is produced deep inside the equalizer
+   * - ring_in_data, ring_in_frame
+     - ring_clk
+     - input delay 16 ns
+   * - ring_out_data, ring_out_frame
+     - ring_clk
+     - output delay 16 ns
+
+Delays count from the mean clock arrival at the block's registers. Every port is driven by an sg13g2_buf_4 and loaded with 20 fF in the constraints. In scan shift both clocks run at 40 ns, and scan_in and scan_out have 16 ns each.
+
+Hand-off views
+--------------
+
+make handoff writes the GDS, the LEF abstract, Liberty timing views for the slow and fast corners, the netlist, SPEF for each corner and the SDC of each mode into build/handoff/. The model is model/fbrx_model.py.

@@ -1,0 +1,166 @@
+Specification
+=============
+
+fbrx is one receive demodulator slice of the TEDS base-station baseband chip. It demodulates 32 slot-aligned streams, which are the two diversity branches of 16 carriers of up to 150 kHz each. For every stream and symbol it windows and folds the newest samples through the root-raised-cosine prototype (roll-off 0.2), runs a direct DFT with a per-symbol rotation, replaces the sync and pilot positions by channel samples, and at the end of each burst sends the frequency offset and timing estimates. The chip has two such slices, one for each sector. The block is one flat IHP SG13G2 layout clocked at 103 MHz, with seven SRAMs and about 33,000 standard cells.
+
+The air interface follows "Frequency Recovery and Receiver Design Issues in FBMC Wireless Systems", Section 2.2 (the polyphase filter bank receiver) and Section 2.3 (pilot-aided estimation). Its parameters are 2,400 symbols per second, 2.7 kHz subcarrier spacing, 8 to 48 subcarriers, M = 9N/8 samples per symbol and pilots every fifth symbol on alternate subcarriers (Requirements, Function). Everything visible at the ports and registers is given in the interface specification. This document gives the structure, the budgets and the physical plan.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - unit
+     - module
+     - contents
+   * - intake
+     - fbrx_intake
+     - AXI4-Stream slave, stream to lane routing, write position and arrival count for each stream, an eight-entry write buffer for each bank, the post-reset clear of the banks
+   * - lane
+     - fbrx_lane (x LANES)
+     - bank 1024 x 64, bank port arbiter, complex MAC with four 16 x 16 multipliers and two 40-bit accumulators, round and saturate, fold write-back
+   * - coefficient store
+     - fbrx_coef
+     - tap memory 512 x 32, coefficient memory 256 x 32, the broadcast registers, the memory request port
+   * - pilot estimator
+     - fbrx_pilot, fbrx_cordic
+     - pilot memory 1024 x 32, channel samples, correlation sums, one iterative CORDIC
+   * - sequencer
+     - fbrx_seq
+     - symbol start, passes and groups, address generation, trailer phase, stall registers
+   * - output
+     - fbrx_out
+     - pairing of results into beats, four-entry skid buffer, AXI4-Stream master, the port stall register
+   * - ring node
+     - fbrx_ring, fbrx_regs
+     - 25 MHz node, request and acknowledge crossing, configuration registers in the core domain
+   * - wrappers
+     - fbrx_sram_*, fbrx_clock_gate, fbrx_sync, fbrx_reset_sync
+     - kit SRAMs, sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer
+
+LANES is 4, so the block has 32 streams and seven SRAMs. The architecture allows 3 lanes (24 streams, six SRAMs). The choice was made from the cell count of the first synthesis, as recorded under runs/.
+
+Stream s is held by lane s / 8 at slot s mod 8. Group g is slot g of every lane, and its streams are processed in lockstep. One tap or twiddle word per cycle is read from the coefficient store at the middle of the array and broadcast to every lane.
+
+Cycle budget
+------------
+
+A symbol lasts 1 / 2,400 s, which is 42,917 cycles at 103 MHz. The requirements allow 24,000 cycles for one symbol of all streams (Requirements, Throughput).
+
+.. list-table:: One pass at N = 48
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - fold, 4M = 216 reads and N/2 = 24 writes
+     - 240
+   * - transform, N x (N + 1)
+     - 2,352
+   * - pipeline fill and drain
+     - about 20
+   * - one pass
+     - about 2,612
+
+With every stream at N = 48 a symbol takes eight passes, about 20,900 cycles. The worst legal mix has carriers 0 to 14 at N = 48 and carrier 15 at N = 32. Under the numbering rule of the integration notes the N = 32 pair shares group 7 with an N = 48 pair, which adds one N = 32 pass of about 1,236 cycles, so the symbol takes about 22,130 cycles. The trailer at the end of a burst adds about 40 cycles for each stream, so the last symbol of a burst in the worst mix takes about 23,400 cycles. The testbench measures both figures (the workload and mixed runs).
+
+Ring slack
+----------
+
+Each ring holds 240 samples and a window takes 4M of them. At N = 48 this leaves 24 samples, and a stream receives one sample every 42,917 / 54 = 795 cycles, so the oldest sample of a window may be overwritten about 19,070 cycles after the symbol start. The fold of group 7 begins after seven passes, at about 18,290 cycles, and ends at about 18,530. The intake also holds a beat that would overwrite an unread sample, so the margin of about 540 cycles costs throughput if it is used up, never data. A group that mixes bandwidths runs its N = 48 pass first, and mixed groups are placed last, so the same bound holds for them.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - use
+     - size (um)
+   * - bank, one per lane
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - eight rings of 240 samples and the folded block
+     - 784.48 x 336.46
+   * - taps
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - prototypes of the four bandwidths, 468 taps
+     - 416.64 x 191.34
+   * - coefficients
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 96 twiddles, sync and pilot values
+     - 416.64 x 118.78
+   * - pilot memory
+     - RM_IHPSG13_1P_1024x32_c2_bm_bist
+     - last pilots and the correlation sums of each stream
+     - 416.64 x 336.46
+
+The macros cover 1.325 mm2. Every SRAM output is captured by a register placed at its pins, with no logic in between. The read of a 1024-word macro takes 7.33 ns at the slow corner, or 7.70 ns with the 5% derate. With 0.3 ns of setup uncertainty and a 0.33 ns scan flip-flop setup this leaves 1.38 ns of the 9.708 ns period for the clock skew between the macro and its capture registers and for the wire to them. A_CLK therefore shares the clock gate of its capture registers, and it may lead them but never lag them by more than 0.3 ns at the slow corner.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - clk
+     - clk
+     - 9.708 ns (103 MHz)
+     - 40 ns
+   * - ring_clk
+     - ring_clk
+     - 40 ns, asynchronous to clk
+     - 40 ns
+
+The two clocks meet only in the ring crossing, a four-phase request and acknowledge handshake through fbrx_sync with held data on both sides. rst_n resets the core domain and ring_rst_n the ring domain, each through its own fbrx_reset_sync. In test mode the reset synchronizers pass the raw reset and every clock gate is held open.
+
+clk enters on the east edge and feeds a trunk along the logic band above the banks. Core skew is at most 0.6 ns, because the lanes run in lockstep over the full length of the block (Requirements, Targets). The Liberty fanout limit of 8 holds on clock nets too. Each SRAM has its own sub-tree behind the clock gate of its capture registers.
+
+Stall
+-----
+
+The core stalls only for a refused result beat or a skid buffer that is not empty. The request is registered at the port, again by the sequencer at the west end, then by a register in the middle of the array and by a local register in each unit, so the whole core pipeline stands still from the fourth edge after the refused beat. The four beats that the pipeline can still make wait in the skid buffer. At least 85% of the flip-flops sit behind a clock gate whose enable includes the stall, because the sector idles between bursts (Requirements, Targets).
+
+Test
+----
+
+Every flip-flop is scanned. There are eight chains: chains 0 to 6 hold the clk domain and chain 7 the ring_clk domain. Chains are stitched by location and shifted at 25 MHz from the east edge. No chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The outline is four times wider than high (Requirements, Clocks and floorplan). The block sits between the down-converter to the north and the equalizer and turbo decoder to the south.
+
+::
+
+    +------------+-----------------------------------------------------------------+
+    | pilot      | intake        | taps | coefficients |                            |
+    | memory     |  lane 0   lane 1   broadcast registers   lane 2    lane 3        |
+    | ring, regs |                                                                 |  east: clk,
+    | seq, pilot | bank 0        | bank 1          | bank 2         | bank 3        |  rst_n, scan
+    | out        |               |                 |                |               |
+    +------------+-----------------------------------------------------------------+
+    west: ring   south: m_axis pins under the output unit      north: s_axis pins
+
+- The banks sit in a row on the south edge, mirrored so that their pins face north, and each lane is placed above its bank.
+- The tap and coefficient memories sit on the north edge at the middle of the lane array with their pins facing south, so the broadcast starts at the center.
+- The control region at the west end holds the ring node, the registers, the sequencer, the pilot estimator with its memory and the output unit.
+- No long wire crosses an SRAM. The broadcast, stall and result paths run in the band above the banks, because the SRAMs block Metal1 to Metal4.
+
+The starting utilization is 53% of the core, for die cost, and the outline is fixed at RTL freeze. Its derivation from the first synthesis is recorded under Outline below.
+
+Power grid
+----------
+
+The grid uses Metal5 and TopMetal1 only, and TopMetal2 belongs to the chip. Metal1 rails follow the rows, Metal5 straps cross the SRAMs' Metal4 supply pins, and TopMetal1 straps are the block's supply pins, on which the chip's TopMetal2 grid lands. The static drop is at most 3% on each rail, which is the chip grid's budget for the block. Signals route on Metal1 to Metal5.
+
+Outline
+-------
+
+The outline is derived from the first synthesis of the full RTL and is recorded here with the run that made it.
