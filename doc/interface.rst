@@ -167,7 +167,7 @@ Sample intake
 
 Every accepted beat of an enabled stream writes its sample into the stream's ring at the stream's write position, which then advances by one modulo 240. The sample is stored as 16-bit I and Q, sign-extended from bit 13 of each half. Beats may arrive in any stream order.
 
-A beat with TUSER[5] set is a symbol start. It is the first sample of a new symbol period for all streams at once, whatever its stream number. The samples of every stream that were accepted before it belong to the symbols already complete, and its own sample belongs to the new period. At a symbol start the window of each enabled stream is fixed as the 4M samples most recently written to its ring before the start beat. The window starts at ring position w = (write position - 4M) mod 240, and its oldest sample is x[0].
+A beat with TUSER[5] set is a symbol start. It is the first sample of a new symbol period for all streams at once, whatever its stream number, and it is a start even when its own sample is dropped. The samples of every stream that were accepted before it belong to the symbols already complete, and its own sample belongs to the new period. At a symbol start the window of each enabled stream is fixed as the 4M samples most recently written to its ring before the start beat. The window starts at ring position w = (write position - 4M) mod 240, and its oldest sample is x[0].
 
 The intake holds a symbol start beat (s_axis_tready low) until the processing of the previous symbol, trailer included, is complete and every sample accepted before it has been written to its bank. A new symbol therefore never overlaps the previous one, even after a long stall on the result port.
 
@@ -402,9 +402,9 @@ Word addresses. Registers are in the core domain unless noted. Staged registers 
 
 All registers reset to zero with rst_n, except NODE_STATUS, which is in the ring domain. After a core reset every stream is off until a configuration is applied.
 
-A staged configuration is applied at the symbol start that makes SYMBOL_COUNT equal to APPLY.count while APPLY.armed is set. At that start BURST, NEXT_SYMBOL and BANDWIDTH0 to 3 are copied to their active copies, APPLY.armed is cleared, and the new symbol is processed with the new configuration. Because the count is that of accepted starts, a stall on the result port cannot move a register change to another symbol. To configure before traffic, write the staged registers, then APPLY with count SYMBOL_COUNT + 1 and armed set.
+A staged configuration is applied at the symbol start that makes SYMBOL_COUNT equal to APPLY.count while APPLY.armed is set. At that start BURST, NEXT_SYMBOL and BANDWIDTH0 to 3 are copied to their active copies, APPLY.armed is cleared, and the new symbol is processed with the new configuration. The windows of that symbol use the new bandwidths, and the sample of the start beat itself is stored, or dropped, under the new configuration. Because the count is that of accepted starts, a stall on the result port cannot move a register change to another symbol. To configure before traffic, write the staged registers, then APPLY with count SYMBOL_COUNT + 1 and armed set.
 
-A memory write goes into a one-word request register and reaches the memory in its next cycle that is neither used by the pipeline nor stalled. A read of a memory address also goes into that register: the ring access answers at once with data 0, and when the memory has been read the data appears in MEM_READ_DATA and STATUS[3] is set. A memory access while the request register is full answers busy. STATUS[2] shows a pending request. The pipeline reads the tap memory during every fold and the coefficient memory during every transform, so a coefficient written while symbols are processed takes effect at an unspecified point: load coefficients while no symbol is in progress.
+A memory write goes into a one-word request register and reaches the memory in its next cycle that is neither used by the pipeline nor stalled. A read of a memory address also goes into that register: the ring access answers at once with data 0, and when the memory has been read the data appears in MEM_READ_DATA and STATUS[3] is set. A memory access while the request register is full answers busy. STATUS[2] shows a pending request. STATUS[3] is cleared when a memory read is accepted into the request register, and reading MEM_READ_DATA does not clear it. Register bits that the table does not name read as zero, and writes to them are ignored. The pipeline reads the tap memory during every fold and the coefficient memory during every transform, so a coefficient written while symbols are processed takes effect at an unspecified point: load coefficients while no symbol is in progress.
 
 Coefficient memory map
 ----------------------
@@ -461,7 +461,7 @@ Resets
 
 rst_n and ring_rst_n are independent. Each is asserted asynchronously and released through a two-flop synchronizer on its own clock.
 
-While rst_n is asserted the core domain is held: s_axis_tready and m_axis_tvalid are low, beats in flight are lost, the registers return to zero and every stream is off. A ring access to a core register completes with status 2, and NODE_STATUS[0] is set. After release the memories are cleared as described under Sample intake, and then the intake accepts beats. The tap and coefficient memories keep their contents. The host must reload the staged registers and apply them, and it can re-arm the burst by NEXT_SYMBOL with load set, so that the symbol index and with it the rotation, sync and pilot positions are right again from the applied symbol onwards.
+While rst_n is asserted the core domain is held: s_axis_tready and m_axis_tvalid are low, beats in flight are lost, the registers return to zero and every stream is off. Every ring access other than one to NODE_STATUS then completes with status 2, whatever its address, and NODE_STATUS[0] is set. Registers answer normally during the clear that follows the release. After release the memories are cleared as described under Sample intake, and then the intake accepts beats. The tap and coefficient memories keep their contents. The host must reload the staged registers and apply them, and it can re-arm the burst by NEXT_SYMBOL with load set, so that the symbol index and with it the rotation, sync and pilot positions are right again from the applied symbol onwards.
 
 While ring_rst_n is asserted the node takes no frame and ring_out_frame is low. The core keeps running, and its registers are unchanged.
 
