@@ -310,7 +310,7 @@ The ring node takes frames of exactly eight bytes, one byte per ring_clk cycle w
      - write data [31:0]
      - read data [31:0], 0 for a write
 
-A request with a hop count other than zero is forwarded to ring_out with the hop count decreased by one. A request with hop count zero is taken by this node and not forwarded, and the node sends its response when the access has completed. A response frame, and any frame that is not eight bytes long, is forwarded unchanged. Forwarding delays every byte by two ring_clk cycles.
+The node decides on the first two bytes of a frame. A response (byte 1, bit 7 set) is forwarded to ring_out unchanged, and so is a frame of one byte. A request with a hop count other than zero is forwarded with the hop count decreased by one, whatever its length. A request with hop count zero is not forwarded. The node takes it, and sends its response when the access has completed, only if the request has exactly eight bytes. Forwarding delays every byte by two ring_clk cycles.
 
 The ring carries one request at a time, and the host sends the next request only after the response of the last one has come back. A request that reaches the node while it is still answering one is dropped without a response, and so is any frame that arrives while the node is sending a response.
 
@@ -463,7 +463,7 @@ rst_n and ring_rst_n are independent. Each is asserted asynchronously and releas
 
 While rst_n is asserted the core domain is held: s_axis_tready and m_axis_tvalid are low, beats in flight are lost, the registers return to zero and every stream is off. Every ring access other than one to NODE_STATUS then completes with status 2, whatever its address, and NODE_STATUS[0] is set. Registers answer normally during the clear that follows the release. After release the memories are cleared as described under Sample intake, and then the intake accepts beats. The tap and coefficient memories keep their contents. The host must reload the staged registers and apply them, and it can re-arm the burst by NEXT_SYMBOL with load set, so that the symbol index and with it the rotation, sync and pilot positions are right again from the applied symbol onwards.
 
-While ring_rst_n is asserted the node takes no frame and ring_out_frame is low. The core keeps running, and its registers are unchanged.
+While ring_rst_n is asserted the node takes no frame and ring_out_frame is low. The core keeps running, and its registers are unchanged. The node leaves reset on the second rising edge of ring_clk after the release, and it ignores a frame whose first byte arrives before then. Likewise the core leaves reset on the second rising edge of clk after rst_n is released, and the intake then accepts beats once the clear is done.
 
 An access that is overlapped by a reset of either domain lands whole or not at all. The core copies the held address and data on the synchronized request edge, and the held registers are not reset. After its own reset each side waits until the other side's handshake signal is low before the next transfer. An access cut off by a core reset is answered with status 2, whether or not it landed. An access cut off by a ring reset gets no response.
 

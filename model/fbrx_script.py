@@ -126,6 +126,8 @@ def replay(script, lanes=4):
         elif opcode == MARK:
             if (value >> 32) & 0xFFFFFF == 1:
                 marks.append((line, value & 0xFFFFFFFF))
+            elif (value >> 32) & 0xFFFFFF == 2:
+                model.stalled = bool(value & 1)
         elif opcode == END:
             break
         else:

@@ -232,6 +232,11 @@ class Case:
         trailer = sum(1 for beat in self.model.output[-beats:] if beat[1] & 0x80) if beats else 0
         return cycles + TRAILER_CYCLES * trailer
 
+    def stalled(self, on):
+        # mark 2 tells the replay that the testbench holds ready low around these accesses
+        self.model.stalled = on
+        self.script.append(fs.mark(2, int(on)))
+
     def mark_next_start(self):
         self.pending_marks.append(len(self.script))
         self.script.append(fs.mark(1, 0))
@@ -408,8 +413,8 @@ def rearm(case):
 
 
 def ringstall(case):
-    # meant for +ready=hold_low_N with N of 3,000 or more, but every check also holds
-    # without the hold, which is why only one memory access is made before the traffic resumes
+    # run with +ready=hold_low_3000: the accesses after the first result fall inside the stall,
+    # so the tap write waits in the request register and the next memory access answers busy
     codes = {s: 1 for s in group_streams(case, 0)}
     later = dict(codes)
     later.update({3: 2, 11: 2})
@@ -422,12 +427,16 @@ def ringstall(case):
     first = traffic.period()
     early = [beat for beat in first if beat[1] & 0x1F not in (3, 11)]
     case.send(early[:1])
-    case.wait_beats(1)
+    case.wait_cycles(300)
 
+    case.stalled(True)
+    case.write(fm.TAPS + 500, 0x00007A5C)
+    case.write(fm.TAPS + 501, 0x00001234)
     case.read(fm.ID)
     case.read(fm.SYMBOL_COUNT)
     case.read(fm.SYMBOL_INDEX)
     case.read(fm.STATUS)
+    case.stalled(False)
     case.read(fm.ACTIVE_BURST)
     case.write(fm.BURST, 6 | 4 << 8 | 1 << 12)
     case.read(fm.BURST)
@@ -446,7 +455,6 @@ def ringstall(case):
     case.write(fm.SYMBOL_COUNT, 0)
     case.read(0x0007, check=False)
     case.read(0x1200, check=False)
-    case.write(fm.TAPS + 500, 0x00007A5C)
 
     case.send(early[1:])
     second = traffic.period()
