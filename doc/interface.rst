@@ -169,7 +169,9 @@ Every accepted beat of an enabled stream writes its sample into the stream's rin
 
 A beat with TUSER[5] set is a symbol start. It is the first sample of a new symbol period for all streams at once, whatever its stream number, and it is a start even when its own sample is dropped. The samples of every stream that were accepted before it belong to the symbols already complete, and its own sample belongs to the new period. At a symbol start the window of each enabled stream is fixed as the 4M samples most recently written to its ring before the start beat. The window starts at ring position w = (write position - 4M) mod 240, and its oldest sample is x[0].
 
-The intake holds a symbol start beat (s_axis_tready low) until the processing of the previous symbol, trailer included, is complete and every sample accepted before it has been written to its bank. A new symbol therefore never overlaps the previous one, even after a long stall on the result port.
+A symbol start takes effect only when the processing of the previous symbol, trailer included, is complete and every sample accepted before it has been written to its bank. A new symbol therefore never overlaps the previous one, even after a long stall on the result port. Because s_axis_tready cannot depend on the beat offered, the intake lowers it once the current period has received as many beats as its enabled streams need (the sum of their M) while the previous symbol is still being processed. An early start beat can still be taken into the two-entry input buffer, where it waits, and s_axis_tready stays low while it waits.
+
+The intake takes at most one beat every four cycles, which is over six times the sample rate of 32 streams at N = 48. A start beat spends about 33 more cycles on the framing check before the first pass begins.
 
 While the window of a stream has not yet been folded, at most 240 - 4M samples of that stream may arrive after the symbol start, since the next one would overwrite the oldest unread sample. A beat of that stream is then held until the fold is done. Once the fold is done a stream has no limit, and later samples may overwrite old ones, because only the newest 4M samples are read at the next start.
 

@@ -257,7 +257,7 @@ def cases(folder, lanes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cases", default="tests/cases")
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=3)
     arguments = parser.parse_args()
 
     round_sat_corners()

@@ -227,7 +227,7 @@ def coefficient_image(seed=VALUE_SEED):
 
 
 class Fbrx:
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=3):
         if lanes not in (3, 4):
             raise ModelError("LANES must be 3 or 4")
         self.lanes = lanes

@@ -80,7 +80,7 @@ def read_hex(path):
     return words
 
 
-def replay(script, lanes=4):
+def replay(script, lanes=3):
     model = fbrx_model.Fbrx(lanes)
     errors = []
     marks = []

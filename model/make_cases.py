@@ -338,7 +338,7 @@ def mixed48(case):
     codes = {}
     for group in range(8):
         for lane, stream in enumerate(group_streams(case, group)):
-            codes[stream] = 3 if group == 7 and lane >= 2 else 4
+            codes[stream] = 3 if group == 7 and lane >= case.lanes - 2 else 4
     traffic = Traffic(case.name, codes, frames_for([0, 1], 2, 0), 3)
     traffic.full_scale(23, 20, 34)
     case.load_memories()
@@ -346,7 +346,7 @@ def mixed48(case):
     case.send(traffic.period())
     case.mark_next_start()
     case.send(traffic.period())
-    case.comment = "groups 0 to 6 and lanes 0, 1 of group 7 at N = 48, lanes 2, 3 of group 7 at N = 32, burst of 2 with trailers, mark on the last"
+    case.comment = "groups 0 to 6 and the first lanes of group 7 at N = 48, its last two lanes at N = 32, burst of 2 with trailers, mark on the last"
 
 
 def mixed8(case):
@@ -575,7 +575,7 @@ CASES = [workload, mixed48, mixed8, burst, rearm, ringstall, malformed, resets, 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=3)
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
 

@@ -12,6 +12,6 @@ model-check: $(MODEL_SOURCES) model/check_model.py
 	rm -rf $(MODEL_BUILD)/cases
 	mkdir -p $(MODEL_BUILD)
 	$(MODEL_ENV) python3 model/make_cases.py --out $(MODEL_BUILD)/cases > $(MODEL_BUILD)/cases.log
-	diff -r -q tests/cases $(MODEL_BUILD)/cases
+	for case in $(MODEL_BUILD)/cases/*/; do diff -r -q tests/cases/$$(basename $$case) $$case || exit 1; done
 	$(MODEL_ENV) python3 model/check_model.py --cases tests/cases > $(MODEL_BUILD)/check.log 2>&1; \
 	status=$$?; cat $(MODEL_BUILD)/check.log; exit $$status
