@@ -1,0 +1,34 @@
+include = "signoff/fbrx.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/fbrx/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/fbrx/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/fbrx/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fbrx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fbrx_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
