@@ -463,7 +463,7 @@ Resets
 
 rst_n and ring_rst_n are independent. Each is asserted asynchronously and released through a two-flop synchronizer on its own clock.
 
-While rst_n is asserted the core domain is held: s_axis_tready and m_axis_tvalid are low, beats in flight are lost, the registers return to zero and every stream is off. Every ring access other than one to NODE_STATUS then completes with status 2, whatever its address, and NODE_STATUS[0] is set. Registers answer normally during the clear that follows the release. After release the memories are cleared as described under Sample intake, and then the intake accepts beats. The tap and coefficient memories keep their contents. The host must reload the staged registers and apply them, and it can re-arm the burst by NEXT_SYMBOL with load set, so that the symbol index and with it the rotation, sync and pilot positions are right again from the applied symbol onwards.
+While rst_n is asserted the core domain is held: s_axis_tready and m_axis_tvalid are low, beats in flight are lost, the registers return to zero and every stream is off. A ring access to a core register or memory then completes with status 2, an unmapped address still answers 3, and NODE_STATUS[0] is set. Registers answer normally during the clear that follows the release. After release the memories are cleared as described under Sample intake, and then the intake accepts beats. The tap and coefficient memories keep their contents. The host must reload the staged registers and apply them, and it can re-arm the burst by NEXT_SYMBOL with load set, so that the symbol index and with it the rotation, sync and pilot positions are right again from the applied symbol onwards.
 
 While ring_rst_n is asserted the node takes no frame and ring_out_frame is low. The core keeps running, and its registers are unchanged. The node leaves reset on the second rising edge of ring_clk after the release, and it ignores a frame whose first byte arrives before then. Likewise the core leaves reset on the second rising edge of clk after rst_n is released, and the intake then accepts beats once the clear is done.
 

@@ -345,10 +345,10 @@ class Fbrx:
             if data & 1:
                 self.node_status &= ~1
             return DONE
-        if self.in_reset:
-            return IN_RESET
         if not self._mapped(address):
             return NO_ADDRESS
+        if self.in_reset:
+            return IN_RESET
         if address == STATUS:
             if data & 1:
                 self.framing = False
@@ -372,10 +372,10 @@ class Fbrx:
         self.settle()
         if address == NODE_STATUS:
             return DONE, (self.node_status & 1) | int(self.in_reset) << 1
-        if self.in_reset:
-            return IN_RESET, 0
         if not self._mapped(address):
             return NO_ADDRESS, 0
+        if self.in_reset:
+            return IN_RESET, 0
         if TAPS <= address < TAPS + TAP_WORDS or COEFFICIENTS <= address < COEFFICIENTS + COEFFICIENT_WORDS:
             return self._memory_request("read", address, 0), 0
         values = {

@@ -47,6 +47,7 @@ module fbrx_coef (
 
   fbrx_clock_gate u_gate_pipe (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run),
     .test_mode (test_mode),
     .gated_clk (clk_pipe)
@@ -54,6 +55,7 @@ module fbrx_coef (
 
   fbrx_clock_gate u_gate_taps (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run),
     .test_mode (test_mode),
     .gated_clk (clk_taps)
@@ -61,6 +63,7 @@ module fbrx_coef (
 
   fbrx_clock_gate u_gate_twiddles (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run),
     .test_mode (test_mode),
     .gated_clk (clk_twiddles)

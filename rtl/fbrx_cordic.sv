@@ -18,6 +18,7 @@ module fbrx_cordic (
 
   fbrx_clock_gate u_gate (
     .clk       (clk),
+    .rst_n     (rst_sync_n),
     .enable    (enable & (start | busy | done)),
     .test_mode (test_mode),
     .gated_clk (clk_cordic)

@@ -59,6 +59,7 @@ module fbrx_intake #(
 
   fbrx_clock_gate u_gate_pipe (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run),
     .test_mode (test_mode),
     .gated_clk (clk_pipe)
@@ -119,6 +120,7 @@ module fbrx_intake #(
 
   fbrx_clock_gate u_gate_buffer (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run && (buffer_push || buffer_pop)),
     .test_mode (test_mode),
     .gated_clk (clk_buffer)
@@ -389,6 +391,7 @@ module fbrx_intake #(
 
     fbrx_clock_gate u_gate_position (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (run && hit),
       .test_mode (test_mode),
       .gated_clk (clk_position)
@@ -396,6 +399,7 @@ module fbrx_intake #(
 
     fbrx_clock_gate u_gate_arrivals (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (run && (hit || (write_finish && write_start))),
       .test_mode (test_mode),
       .gated_clk (clk_arrivals)
@@ -450,6 +454,7 @@ module fbrx_intake #(
 
     fbrx_clock_gate u_gate_pointers (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (run && (push || pop)),
       .test_mode (test_mode),
       .gated_clk (clk_pointers)
@@ -472,6 +477,7 @@ module fbrx_intake #(
 
       fbrx_clock_gate u_gate_entry (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (run && push && write_pointer == 3'(entry)),
         .test_mode (test_mode),
         .gated_clk (clk_entry)

@@ -58,6 +58,7 @@ module fbrx_lane #(
 
   fbrx_clock_gate u_gate_pipe (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run),
     .test_mode (test_mode),
     .gated_clk (clk_pipe)
@@ -65,6 +66,7 @@ module fbrx_lane #(
 
   fbrx_clock_gate u_gate_bank (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run),
     .test_mode (test_mode),
     .gated_clk (clk_bank)
@@ -72,6 +74,7 @@ module fbrx_lane #(
 
   fbrx_clock_gate u_gate_mac (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run && mac_busy),
     .test_mode (test_mode),
     .gated_clk (clk_mac)
@@ -434,6 +437,7 @@ module fbrx_lane #(
 
   fbrx_clock_gate u_gate_acc (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run && term_control != ACC_HOLD),
     .test_mode (test_mode),
     .gated_clk (clk_acc)
@@ -490,6 +494,7 @@ module fbrx_lane #(
 
   fbrx_clock_gate u_gate_round (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run && acc_last),
     .test_mode (test_mode),
     .gated_clk (clk_round)
@@ -529,6 +534,7 @@ module fbrx_lane #(
 
   fbrx_clock_gate u_gate_rounded (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run && round_valid),
     .test_mode (test_mode),
     .gated_clk (clk_rounded)
@@ -561,6 +567,7 @@ module fbrx_lane #(
 
   fbrx_clock_gate u_gate_pair (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (run && rounded_valid && rounded_fold && !rounded_odd),
     .test_mode (test_mode),
     .gated_clk (clk_pair)

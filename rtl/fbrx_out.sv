@@ -36,6 +36,7 @@ module fbrx_out #(
 
     fbrx_clock_gate u_gate_even (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (out_valid && !out_trailer && !out_k[0] && out_lane == 2'(lane)),
       .test_mode (test_mode),
       .gated_clk (clk_even)
@@ -103,6 +104,7 @@ module fbrx_out #(
 
   fbrx_clock_gate u_gate_port (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (port_load),
     .test_mode (test_mode),
     .gated_clk (clk_port)
@@ -118,6 +120,7 @@ module fbrx_out #(
 
   fbrx_clock_gate u_gate_pointers (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (skid_push || skid_pop),
     .test_mode (test_mode),
     .gated_clk (clk_pointers)
@@ -141,6 +144,7 @@ module fbrx_out #(
 
     fbrx_clock_gate u_gate_entry (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (skid_push && skid_write == 2'(entry)),
       .test_mode (test_mode),
       .gated_clk (clk_entry)

@@ -341,6 +341,7 @@ module fbrx_pilot #(
 
   fbrx_clock_gate u_control_gate (
     .clk       (clk),
+    .rst_n     (rst_sync_n),
     .enable    (running),
     .test_mode (test_mode),
     .gated_clk (clk_control)
@@ -348,6 +349,7 @@ module fbrx_pilot #(
 
   fbrx_clock_gate u_store_gate (
     .clk       (clk),
+    .rst_n     (rst_sync_n),
     .enable    (running && (memory_enable || read_valid)),
     .test_mode (test_mode),
     .gated_clk (clk_store)
@@ -355,6 +357,7 @@ module fbrx_pilot #(
 
   fbrx_clock_gate u_result_gate (
     .clk       (clk),
+    .rst_n     (rst_sync_n),
     .enable    (running && (result_valid || channel_write)),
     .test_mode (test_mode),
     .gated_clk (clk_result)
@@ -362,6 +365,7 @@ module fbrx_pilot #(
 
   fbrx_clock_gate u_multiplier_gate (
     .clk       (clk),
+    .rst_n     (rst_sync_n),
     .enable    (running && (!results_idle || operand_valid || product_valid)),
     .test_mode (test_mode),
     .gated_clk (clk_multiplier)
@@ -692,6 +696,7 @@ module fbrx_pilot #(
 
     fbrx_clock_gate u_sum_gate (
       .clk       (clk),
+      .rst_n     (rst_sync_n),
       .enable    (running && sum_write),
       .test_mode (test_mode),
       .gated_clk (clk_sum)

@@ -142,9 +142,9 @@ module fbrx_regs #(
     end
   end
 
-  // The flag is held for 16 cycles after release. The ring side may raise a request up to
-  // two ring_clk periods after the reset began, before it has seen the flag, and that request
-  // must reach request_seen while the flag still blocks it (more than 9.3 cycles at 25 MHz).
+  // the flag is held for 16 cycles after release. The ring side can still raise a request for
+  // up to two ring_clk periods after the reset began, and that request must reach request_seen
+  // while the flag blocks it, which takes more than 9.3 cycles with a 40 ns ring_clk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_in_reset <= 1'b1;
@@ -158,6 +158,7 @@ module fbrx_regs #(
 
   fbrx_clock_gate u_gate_access (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (request_rise),
     .test_mode (test_mode),
     .gated_clk (access_clk)
@@ -233,6 +234,7 @@ module fbrx_regs #(
 
   fbrx_clock_gate u_gate_response (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (access_valid),
     .test_mode (test_mode),
     .gated_clk (response_clk)
@@ -265,6 +267,7 @@ module fbrx_regs #(
   // memory request
   fbrx_clock_gate u_gate_memory (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (accept_memory),
     .test_mode (test_mode),
     .gated_clk (memory_clk)
@@ -286,6 +289,7 @@ module fbrx_regs #(
 
   fbrx_clock_gate u_gate_read_data (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (mem_done && !mem_req_write),
     .test_mode (test_mode),
     .gated_clk (read_data_clk)
@@ -306,6 +310,7 @@ module fbrx_regs #(
 
   fbrx_clock_gate u_gate_apply (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (write_apply),
     .test_mode (test_mode),
     .gated_clk (apply_clk)
@@ -333,6 +338,7 @@ module fbrx_regs #(
   // staged configuration
   fbrx_clock_gate u_gate_burst (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (write_burst),
     .test_mode (test_mode),
     .gated_clk (burst_clk)
@@ -352,6 +358,7 @@ module fbrx_regs #(
 
   fbrx_clock_gate u_gate_next (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (write_next),
     .test_mode (test_mode),
     .gated_clk (next_clk)
@@ -367,7 +374,7 @@ module fbrx_regs #(
     end
   end
 
-  // all four words are kept whatever LANES is, streams beyond it are masked at the output
+  // all four words are kept for any LANES, and streams beyond it read as 0 at the output
   for (genvar word = 0; word < WORDS; word++) begin : gen_bandwidth
     logic write_word;
     logic word_clk;
@@ -382,6 +389,7 @@ module fbrx_regs #(
 
     fbrx_clock_gate u_gate_word (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (write_word),
       .test_mode (test_mode),
       .gated_clk (word_clk)
@@ -401,6 +409,7 @@ module fbrx_regs #(
   // active configuration
   fbrx_clock_gate u_gate_active (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (apply_now),
     .test_mode (test_mode),
     .gated_clk (active_clk)
@@ -438,14 +447,15 @@ module fbrx_regs #(
   assign successor_reduced = successor_dividend >= length_next ? 8'(successor_dividend - length_next)
                                                                : successor_dividend[7:0];
 
-  // The divider runs again whenever n or L changes and is ready 10 cycles later. Until then
-  // one subtraction stands in, which is exact unless n + 1 is at least twice L.
+  // the divider restarts whenever n or L changes and is ready 10 cycles later. Until then a
+  // single subtraction stands in, which is exact unless n + 1 is at least twice L.
   assign divide_stale = divide_dividend != successor_dividend || divide_divisor != length_next;
   assign divide_trial = {divide_remainder, divide_dividend[divide_step - 4'd1]};
   assign successor = !divide_stale && divide_step == 4'd0 ? divide_remainder : successor_reduced;
 
   fbrx_clock_gate u_gate_divide (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (divide_stale || divide_step != 4'd0),
     .test_mode (test_mode),
     .gated_clk (divide_clk)
@@ -471,6 +481,7 @@ module fbrx_regs #(
   // symbol start
   fbrx_clock_gate u_gate_symbol (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (start_accept),
     .test_mode (test_mode),
     .gated_clk (symbol_clk)

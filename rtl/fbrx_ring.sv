@@ -116,6 +116,7 @@ module fbrx_ring (
 
   fbrx_clock_gate u_gate_stage (
     .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
     .enable    (ring_in_frame),
     .test_mode (test_mode),
     .gated_clk (stage_clk)
@@ -168,6 +169,7 @@ module fbrx_ring (
 
   fbrx_clock_gate u_gate_output (
     .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
     .enable    (forward_byte || send_byte || ring_out_frame),
     .test_mode (test_mode),
     .gated_clk (output_clk)
@@ -197,6 +199,7 @@ module fbrx_ring (
 
   fbrx_clock_gate u_gate_address (
     .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
     .enable    (load_address),
     .test_mode (test_mode),
     .gated_clk (address_clk)
@@ -209,6 +212,7 @@ module fbrx_ring (
   // the data word carries the write data out and the read data back
   fbrx_clock_gate u_gate_data (
     .clk       (ring_clk),
+    .rst_n     (ring_rst_n),
     .enable    (load_data || finish),
     .test_mode (test_mode),
     .gated_clk (data_clk)

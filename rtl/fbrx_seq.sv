@@ -95,6 +95,7 @@ module fbrx_seq #(
 
   fbrx_clock_gate u_gate_pipe (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (!frozen),
     .test_mode (test_mode),
     .gated_clk (clk_pipe)
