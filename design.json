@@ -67,7 +67,7 @@
       "+case=ringstall +ready=hold_low_3000 +stalled_accesses=1",
       "+case=malformed",
       "+case=resets +seed=2",
-      "+case=resets +seed=7",
+      "+case=resets +seed=7 +bypass=4",
       "+case=longstall +ready=hold_low_30000"
     ]
   },

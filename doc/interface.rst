@@ -465,7 +465,9 @@ rst_n and ring_rst_n are independent. Each is asserted asynchronously and releas
 
 While rst_n is asserted the core domain is held: s_axis_tready and m_axis_tvalid are low, beats in flight are lost, the registers return to zero and every stream is off. A ring access to a core register or memory then completes with status 2, an unmapped address still answers 3, and NODE_STATUS[0] is set. Registers answer normally during the clear that follows the release. After release the memories are cleared as described under Sample intake, and then the intake accepts beats. The tap and coefficient memories keep their contents. The host must reload the staged registers and apply them, and it can re-arm the burst by NEXT_SYMBOL with load set, so that the symbol index and with it the rotation, sync and pilot positions are right again from the applied symbol onwards.
 
-While ring_rst_n is asserted the node takes no frame and ring_out_frame is low. The core keeps running, and its registers are unchanged. The node leaves reset on the second rising edge of ring_clk after the release, and it ignores a frame whose first byte arrives before then. Likewise the core leaves reset on the second rising edge of clk after rst_n is released, and the intake then accepts beats once the clear is done.
+While ring_rst_n is asserted the node takes no frame and ring_out_frame is low. The core keeps running, and its registers are unchanged. The node leaves reset on the second rising edge of ring_clk after the release. It takes a frame only after it has seen ring_in_frame low on a rising edge since then, so a frame whose first byte arrives before the fourth rising edge after the release is ignored. Likewise the core leaves reset on the second rising edge of clk after rst_n is released, and the intake then accepts beats once the clear is done.
+
+With test_mode high, rst_n and ring_rst_n reach their registers without the synchronizers, so each domain leaves reset as its reset input rises. The node then forwards a frame whose first byte arrives on the second rising edge of ring_clk after the release. Clock gates are open in test mode, so the processing and the register accesses are not expected to work there.
 
 An access that is overlapped by a reset of either domain lands whole or not at all. The core copies the held address and data on the synchronized request edge, and the held registers are not reset. After its own reset each side waits until the other side's handshake signal is low before the next transfer. An access cut off by a core reset is answered with status 2, whether or not it landed. An access cut off by a ring reset gets no response.
 

@@ -36,6 +36,7 @@ module fbrx_tb;
   ready_t ready_mode = READY_ALWAYS;
   int hold_cycles = 0;
   int stalled_needed = 0;
+  int bypass_trials = 0;
   int seed = 0;
   bit gaps = 1'b0;
   real period_ns = 9.708;
@@ -51,6 +52,7 @@ module fbrx_tb;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   logic [31:0] s_axis_tdata = '0;
   logic [5:0]  s_axis_tuser = '0;
@@ -87,7 +89,7 @@ module fbrx_tb;
     .ring_out_data(ring_out_data),
     .ring_out_frame(ring_out_frame),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
@@ -503,6 +505,44 @@ module fbrx_tb;
     check_after_reset("ring", address, data, 1'b1);
   endtask
 
+  // test mode is raised with both domains in reset, and the core stays there. Without the
+  // synchronizer the node leaves reset as ring_rst_n rises, so it forwards a frame whose first
+  // byte arrives on the second ring_clk edge after the release.
+  task automatic check_bypass(input int trials);
+    int offset;
+    real fraction;
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    test_mode = 1'b1;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      logic [7:0] hops;
+      draw_timing(4, 0, offset, fraction);
+      hops = 8'(3 + offset);
+      if (trial > 0) begin
+        @(negedge ring_clk);
+        #(fraction / 2.0);
+        ring_rst_n = 1'b0;
+      end
+
+      // a frame in reset is neither taken nor forwarded
+      host.send({hops, 56'h00_0001_0000_0000}, 8);
+      host.idle(4);
+      host.expect_quiet("after a frame sent in test-mode reset");
+
+      #(1.0 + fraction * 0.425);
+      ring_rst_n = 1'b1;
+      host.check_frame($sformatf("frame on the second ring_clk edge after test-mode reset %0d", trial),
+                       {hops, 16'h005A, 8'(trial), 32'hC3A5_0F96}, 8,
+                       {hops - 8'd1, 16'h005A, 8'(trial), 32'hC3A5_0F96});
+    end
+    $display("%0d ring resets released in test mode", trials);
+  endtask
+
   task automatic queue_beat(input logic [63:0] command);
     beats.push_back({mark_next && command[37], command[37:0]});
     if (command[37])
@@ -562,6 +602,7 @@ module fbrx_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("figure=%s", figure_name));
     void'($value$plusargs("stalled_accesses=%d", stalled_needed));
+    void'($value$plusargs("bypass=%d", bypass_trials));
     if ($value$plusargs("seed=%d", seed)) begin
       gaps = 1'b1;
       source_state = 32'h9E3779B9 ^ seed;
@@ -624,6 +665,8 @@ module fbrx_tb;
       @(posedge clk);
     wait_cycles(TAIL_CYCLES);
     host.expect_quiet("at the end");
+    if (bypass_trials > 0)
+      check_bypass(bypass_trials);
     $display("%0d beats accepted, %0d beats received, %0d edges frozen by a refused beat, %0d ring accesses made during one",
              accepted, received, frozen_edges, stalled_accesses);
     $display("ring responses began %0d to %0d ring cycles after the last request byte", host.fastest, host.slowest);
