@@ -269,6 +269,10 @@ module fbrx #(
   );
 
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
+    logic [31:0] broadcast_word;
+
+    assign broadcast_word = i < LANES / 2 ? broadcast_west : broadcast_east;
+
     fbrx_lane #(
       .LANES (LANES),
       .INDEX (i)
@@ -288,7 +292,7 @@ module fbrx #(
       .ctl_code       (lane_code),
       .ctl_part       (lane_part),
       .ctl_window     (lane_window),
-      .broadcast_word (i < LANES / 2 ? broadcast_west : broadcast_east),
+      .broadcast_word (broadcast_word),
       .wr_valid       (wr_valid[i]),
       .wr_address     (wr_address[10*i +: 10]),
       .wr_half        (wr_half[i]),
