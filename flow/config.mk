@@ -1,0 +1,62 @@
+export DESIGN_NAME = fbrx
+export DESIGN_NICKNAME = fbrx
+export PLATFORM = ihp-sg13g2
+
+FBRX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FBRX_FLOW = $(FBRX_ROOT)/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist \
+        RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# sources and views
+export VERILOG_FILES = $(abspath $(FBRX_RTL_FILES))
+export SDC_FILE = $(FBRX_ROOT)/constraints/fbrx_func.sdc
+export FBRX_SDC = $(SDC_FILE)
+export FBRX_SCAN_FREE = 1
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9708
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export DIE_AREA = $(shell tclsh $(FBRX_FLOW)/outline.tcl die)
+export CORE_AREA = $(shell tclsh $(FBRX_FLOW)/outline.tcl core)
+export MAKE_TRACKS = $(FBRX_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(FBRX_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FBRX_FLOW)/scan_replace.tcl
+export FBRX_MACRO_HALO = 20
+export MACRO_PLACE_HALO = $(FBRX_MACRO_HALO) $(FBRX_MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(FBRX_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FBRX_FLOW)/pins.tcl
+export FBRX_PINS_NORTH = s_axis_*
+export FBRX_PINS_SOUTH = m_axis_*
+export FBRX_PINS_WEST = ring_*
+export FBRX_PINS_EAST = clk rst_n test_mode scan_*
+export TAPCELL_TCL = $(FBRX_FLOW)/rows.tcl
+export PDN_TCL = $(FBRX_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FBRX_FLOW)/pins_free.tcl
+export PRE_IO_PLACEMENT_TCL = $(FBRX_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FBRX_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FBRX_FLOW)/supplies.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

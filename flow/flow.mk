@@ -1,0 +1,55 @@
+FLOW_WORK ?= $(CURDIR)/build/flow
+NUM_CORES ?= 4
+FBRX_RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(NUM_CORES) FBRX_RTL_FILES="$(FBRX_RTL_FILES)"
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fbrx/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/fbrx/base
+STAMPS = $(FLOW_WORK)/stamps
+STAGE = flow/stage.sh
+SDC_FILES = constraints/fbrx_func.sdc constraints/fbrx_shift.sdc constraints/fbrx_crossings.sdc
+CHECK_FLOORPLAN = openroad -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+
+SYNTH_INPUTS = $(FBRX_RTL_FILES) flow/config.mk
+FLOORPLAN_INPUTS = $(STAMPS)/synth.sum flow/config.mk $(SDC_FILES) flow/outline.tcl flow/tracks.tcl \
+                   flow/fastroute.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk $(SDC_FILES) flow/pins_free.tcl flow/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl
+
+.PHONY: synth floorplan place flow-report check-floorplan check-floorplan-fails ci-flow
+
+synth:
+	@$(STAGE) $(STAMPS)/synth.sum $(SYNTH_INPUTS) -- \
+	    $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cell_count.tcl RUN_LOG_NAME_STEM=cell_count | grep -A2 "^synthesized"
+
+# The constraints are copied anew, so that a change to them redoes the floorplan without synthesis.
+floorplan: synth
+	@$(STAGE) $(STAMPS)/floorplan.sum $(FLOORPLAN_INPUTS) -- \
+	    sh -c 'cp constraints/fbrx_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan'
+
+place: floorplan
+	@$(STAGE) $(STAMPS)/place.sum $(PLACE_INPUTS) -- \
+	    $(ORFS) do-place
+
+flow-report: place
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=fbrx_report > $(FLOW_WORK)/report.log 2>&1; \
+	    status=$$?; grep -v "^read_\|^\[INFO" $(FLOW_WORK)/report.log; exit $$status
+	@for log in $(FLOW_LOGS)/2_1_floorplan.log $(FLOW_WORK)/report.log; do \
+	    test -f $$log || { echo "FAIL: $$log is missing"; exit 1; }; \
+	    ! grep -E "STA-0349|STA-047[0-9]" $$log || { echo "FAIL: a constraint matches nothing"; exit 1; }; \
+	done
+
+check-floorplan: place
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb \
+	    CHECK_SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
+
+# The bad case must fail on its wrong pin side, not on anything else.
+check-floorplan-fails: place
+	@CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb \
+	    CHECK_SETTINGS=tests/cases/flow_settings_bad_pin_side.mk $(CHECK_FLOORPLAN) > $(FLOW_WORK)/check_bad_case.log 2>&1; \
+	    status=$$?; grep "FAIL" $(FLOW_WORK)/check_bad_case.log; \
+	    test $$status -ne 0 && grep -q "FAIL: the settings put ring_clk on the east edge" $(FLOW_WORK)/check_bad_case.log
+
+ci-flow: flow-report check-floorplan check-floorplan-fails

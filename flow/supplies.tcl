@@ -1,0 +1,2 @@
+# cells that repair added get their supply pins
+global_connect
