@@ -1,18 +1,17 @@
 Integration notes
 =================
 
-The chip has two fbrx slices, one for each sector. Each slice takes the samples of its sector's 32 streams from the down-converter on its north edge and sends subcarrier results to the equalizer and turbo decoder on its south edge. Both slices sit on the configuration ring, which enters and leaves on the west edge.
+The chip has two fbrx slices, one for each sector. Each slice takes the samples of its sector's 24 streams from the down-converter on its north edge and sends subcarrier results to the equalizer and turbo decoder on its south edge. Both slices sit on the configuration ring, which enters and leaves on the west edge.
 
 Stream numbering
 ----------------
 
-Stream s is processed by lane s / 8 in group s mod 8, and the four streams of a group run in lockstep. A group whose streams have different bandwidths is processed once for each bandwidth, largest first, while the lanes of the other bandwidths wait. To keep every legal carrier mix inside the cycle budget, streams must be numbered as follows:
+Stream s is processed by lane s / 8 in group s mod 8, and the three streams of a group run in lockstep. A group whose streams have different bandwidths is processed once for each bandwidth, largest first, while the lanes of the other bandwidths wait. To keep every legal carrier mix inside the cycle budget, streams must be numbered as follows:
 
-- The two diversity branches of a carrier share a group. With four lanes, carrier c uses streams 8i + g and 8(i + 1) + g of one group g, for example streams 0 and 8.
-- Carriers of equal bandwidth are paired in a group, so that at most two groups mix bandwidths.
-- The groups that mix bandwidths take the highest group numbers (group 7, then 6).
+- Take the positions in the order group 0 lanes 0, 1, 2, then group 1 lanes 0, 1, 2, and so on, where position (g, l) is stream 8l + g.
+- Give the positions to the carriers in order of bandwidth, widest first, two consecutive positions for the two diversity branches of each carrier (for example streams 0 and 8 for the first carrier, 16 and 1 for the second).
 
-The worst legal mix under this rule, 15 carriers at 150 kHz and one at 100 kHz, takes about 22,130 cycles of the 24,000 allowed for one symbol, or about 23,400 in the last symbol of a burst (Specification, Cycle budget).
+At most three groups then mix bandwidths, and the groups with the widest streams come first, so a group's folds never wait behind a pass of a narrower group that has less ring slack. The worst legal mix under this rule, 11 carriers at 150 kHz and one at 100 kHz, takes 22,130 cycles of the 24,000 allowed for one symbol, and 23,361 in the last symbol of a burst (Specification, Cycle budget).
 
 Start-up
 --------

@@ -1,7 +1,7 @@
 Interface
 =========
 
-fbrx demodulates the samples of 8 x LANES slot-aligned streams (32 with four lanes). It takes one complex sample per beat on the sample port, keeps a 240-sample history ring for each stream, and at every symbol start windows, folds and transforms the newest samples of each enabled stream. Each symbol of each stream gives N subcarrier results on the result port, two per beat. At the end of a burst a trailer beat for each stream carries the frequency offset and timing estimates. Configuration and coefficient loading go over a daisy-chained ring that runs on its own clock. The signal model is that of "Frequency Recovery and Receiver Design Issues in FBMC Wireless Systems", Section 2.2.
+fbrx demodulates the samples of 8 x LANES slot-aligned streams (24 with the three lanes built). It takes one complex sample per beat on the sample port, keeps a 240-sample history ring for each stream, and at every symbol start windows, folds and transforms the newest samples of each enabled stream. Each symbol of each stream gives N subcarrier results on the result port, two per beat. At the end of a burst a trailer beat for each stream carries the frequency offset and timing estimates. Configuration and coefficient loading go over a daisy-chained ring that runs on its own clock. The signal model is that of "Frequency Recovery and Receiver Design Issues in FBMC Wireless Systems", Section 2.2.
 
 This document gives everything that can be seen at the ports and registers. Every result is bit-exact to the reference model in model/.
 
@@ -171,7 +171,7 @@ A beat with TUSER[5] set is a symbol start. It is the first sample of a new symb
 
 A symbol start takes effect only when the processing of the previous symbol, trailer included, is complete and every sample accepted before it has been written to its bank. A new symbol therefore never overlaps the previous one, even after a long stall on the result port. Because s_axis_tready cannot depend on the beat offered, the intake lowers it once the current period has received as many beats as its enabled streams need (the sum of their M) while the previous symbol is still being processed. An early start beat can still be taken into the two-entry input buffer, where it waits, and s_axis_tready stays low while it waits.
 
-The intake takes at most one beat every four cycles, which is over six times the sample rate of 32 streams at N = 48. A start beat spends about 33 more cycles on the framing check before the first pass begins.
+The intake takes at most one beat every four cycles, which is over eight times the sample rate of 24 streams at N = 48. A start beat spends about 33 more cycles on the framing check before the first pass begins.
 
 While the window of a stream has not yet been folded, at most 240 - 4M samples of that stream may arrive after the symbol start, since the next one would overwrite the oldest unread sample. A beat of that stream is then held until the fold is done. Once the fold is done a stream has no limit, and later samples may overwrite old ones, because only the newest 4M samples are read at the next start.
 

@@ -1,7 +1,7 @@
 Specification
 =============
 
-fbrx is one receive demodulator slice of the TEDS base-station baseband chip. It demodulates 32 slot-aligned streams, which are the two diversity branches of 16 carriers of up to 150 kHz each. For every stream and symbol it windows and folds the newest samples through the root-raised-cosine prototype (roll-off 0.2), runs a direct DFT with a per-symbol rotation, replaces the sync and pilot positions by channel samples, and at the end of each burst sends the frequency offset and timing estimates. The chip has two such slices, one for each sector. The block is one flat IHP SG13G2 layout clocked at 103 MHz, with seven SRAMs and about 33,000 standard cells.
+fbrx is one receive demodulator slice of the TEDS base-station baseband chip. It demodulates 24 slot-aligned streams, which are the two diversity branches of 12 carriers of up to 150 kHz each. For every stream and symbol it windows and folds the newest samples through the root-raised-cosine prototype (roll-off 0.2), runs a direct DFT with a per-symbol rotation, replaces the sync and pilot positions by channel samples, and at the end of each burst sends the frequency offset and timing estimates. The chip has two such slices, one for each sector. The block is one flat IHP SG13G2 layout clocked at 103 MHz, with six SRAMs and about 47,000 standard cells.
 
 The air interface follows "Frequency Recovery and Receiver Design Issues in FBMC Wireless Systems", Section 2.2 (the polyphase filter bank receiver) and Section 2.3 (pilot-aided estimation). Its parameters are 2,400 symbols per second, 2.7 kHz subcarrier spacing, 8 to 48 subcarriers, M = 9N/8 samples per symbol and pilots every fifth symbol on alternate subcarriers (Requirements, Function). Everything visible at the ports and registers is given in the interface specification. This document gives the structure, the budgets and the physical plan.
 
@@ -40,14 +40,14 @@ Structure
      - fbrx_sram_*, fbrx_clock_gate, fbrx_sync, fbrx_reset_sync
      - kit SRAMs, sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer
 
-LANES is 4, so the block has 32 streams and seven SRAMs. The architecture allows 3 lanes (24 streams, six SRAMs). The choice was made from the cell count of the first synthesis, as recorded under runs/.
+The architecture allows three or four lanes, and the count was chosen as the one whose first synthesis comes nearest 33,000 cells. Three lanes gave 46,975 logic cells and four gave 57,750, so LANES is 3 and the block has 24 streams and six SRAMs (runs, Lane count from the first synthesis).
 
 Stream s is held by lane s / 8 at slot s mod 8. Group g is slot g of every lane, and its streams are processed in lockstep. One tap or twiddle word per cycle is read from the coefficient store at the middle of the array and broadcast to every lane.
 
 Cycle budget
 ------------
 
-A symbol lasts 1 / 2,400 s, which is 42,917 cycles at 103 MHz. The requirements allow 24,000 cycles for one symbol of all streams (Requirements, Throughput).
+A symbol lasts 1 / 2,400 s, which is 42,917 cycles at 103 MHz. The requirements allow 24,000 cycles for one symbol of all streams (Requirements, Throughput). The lanes work in parallel, so the count of cycles depends on the eight groups and not on the number of lanes.
 
 .. list-table:: One pass at N = 48
    :header-rows: 1
@@ -63,7 +63,7 @@ A symbol lasts 1 / 2,400 s, which is 42,917 cycles at 103 MHz. The requirements 
    * - one pass
      - about 2,612
 
-With every stream at N = 48 a symbol takes eight passes, about 20,900 cycles. The worst legal mix has carriers 0 to 14 at N = 48 and carrier 15 at N = 32. Under the numbering rule of the integration notes the N = 32 pair shares group 7 with an N = 48 pair, which adds one N = 32 pass of about 1,236 cycles, so the symbol takes about 22,130 cycles. The trailer at the end of a burst adds about 40 cycles for each stream, so the last symbol of a burst in the worst mix takes about 23,400 cycles. The testbench measures both figures (the workload and mixed runs).
+With every stream at N = 48 a symbol takes eight passes, about 20,900 cycles. The worst legal mix has 11 carriers at N = 48 and one at N = 32. Under the numbering rule of the integration notes the N = 32 pair shares group 7 with an N = 48 stream, which adds one N = 32 pass of about 1,236 cycles, so the symbol takes about 22,130 cycles. The trailer at the end of a burst adds about 48 cycles for each stream, so the last symbol of a burst in the worst mix takes about 23,300 cycles. The testbench measures 20,951 cycles for the first case and 23,361 for the second (runs workload and mixed48).
 
 Ring slack
 ----------
@@ -97,7 +97,7 @@ Memories
      - last pilots and the correlation sums of each stream
      - 416.64 x 336.46
 
-The macros cover 1.325 mm2. Every SRAM output is captured by a register placed at its pins, with no logic in between. The read of a 1024-word macro takes 7.33 ns at the slow corner, or 7.70 ns with the 5% derate. With 0.3 ns of setup uncertainty and a 0.33 ns scan flip-flop setup this leaves 1.38 ns of the 9.708 ns period for the clock skew between the macro and its capture registers and for the wire to them. A_CLK therefore shares the clock gate of its capture registers, and it may lead them but never lag them by more than 0.3 ns at the slow corner.
+The macros cover 1.061 mm2. Every SRAM output is captured by a register placed at its pins, with no logic in between. The read of a 1024-word macro takes 7.33 ns at the slow corner, or 7.70 ns with the 5% derate. With 0.3 ns of setup uncertainty and a 0.33 ns scan flip-flop setup this leaves 1.38 ns of the 9.708 ns period for the clock skew between the macro and its capture registers and for the wire to them. A_CLK therefore shares the clock gate of its capture registers, and it may lead them but never lag them by more than 0.3 ns at the slow corner.
 
 Clocks and resets
 -----------------
@@ -130,7 +130,7 @@ The core stalls only for a refused result beat or a skid buffer that is not empt
 Test
 ----
 
-Every flip-flop is scanned. There are eight chains: chains 0 to 6 hold the clk domain and chain 7 the ring_clk domain. Chains are stitched by location and shifted at 25 MHz from the east edge. No chain ends on the first stage of a synchronizer.
+Every flip-flop is scanned. There are eight chains: chains 0 to 6 hold the clk domain and chain 7 the ring_clk domain. The placed design has 6,534 flip-flops, so the clk chains hold about 920 each and the ring_clk chain 94. Chains are stitched by location and shifted at 25 MHz from the east edge. No chain ends on the first stage of a synchronizer.
 
 Floorplan
 ---------
@@ -139,13 +139,13 @@ The outline is four times wider than high (Requirements, Clocks and floorplan). 
 
 ::
 
-    +------------+-----------------------------------------------------------------+
-    | pilot      | intake        | taps | coefficients |                            |
-    | memory     |  lane 0   lane 1   broadcast registers   lane 2    lane 3        |
-    | ring, regs |                                                                 |  east: clk,
-    | seq, pilot | bank 0        | bank 1          | bank 2         | bank 3        |  rst_n, scan
-    | out        |               |                 |                |               |
-    +------------+-----------------------------------------------------------------+
+    +----------------------+---------------------------------------------------------+
+    | pilot memory         |  intake        | taps | coefficients |                     |
+    |                      |  lane 0        lane 1         lane 2                      |
+    | ring, regs, seq,     |                broadcast registers                         |  east: clk,
+    | pilot, out           | bank 0            | bank 1            | bank 2            |  rst_n, scan
+    |                      |                   |                   |                   |
+    +----------------------+---------------------------------------------------------+
     west: ring   south: m_axis pins under the output unit      north: s_axis pins
 
 - The banks sit in a row on the south edge, mirrored so that their pins face north, and each lane is placed above its bank.
