@@ -1,0 +1,72 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Slack is at the slow corner for setup and at the fast corner for hold, in the func mode, with 5% derate and 0.3 ns setup uncertainty. Placement figures use ideal clocks and estimated parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 9 9 9 9 9 13 14
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - lanes 4, default multipliers
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,044,869
+     - Lane count from the first synthesis
+   * - lanes 3, default multipliers
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 854,533
+     - Lane count from the first synthesis
+   * - lanes 4, Booth
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 921,565
+     - Lane count from the first synthesis
+   * - lanes 3, Booth
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 751,691
+     - Lane count from the first synthesis
+   * - place-1, lanes 4
+     - placement
+     - +0.428
+     - 0
+     - -0.273
+     -
+     -
+     -
+     - First placement
+   * - place-2, lanes 3, default multipliers
+     - placement
+     - +0.297
+     - 0
+     - -0.267
+     -
+     -
+     - 857,019 (cells at synthesis)
+     - First placement
