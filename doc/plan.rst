@@ -1,7 +1,7 @@
 Specification
 =============
 
-fbrx is one receive demodulator slice of the TEDS base-station baseband chip. It demodulates 24 slot-aligned streams, which are the two diversity branches of 12 carriers of up to 150 kHz each. For every stream and symbol it windows and folds the newest samples through the root-raised-cosine prototype (roll-off 0.2), runs a direct DFT with a per-symbol rotation, replaces the sync and pilot positions by channel samples, and at the end of each burst sends the frequency offset and timing estimates. The chip has two such slices, one for each sector. The block is one flat IHP SG13G2 layout clocked at 103 MHz, with six SRAMs and about 47,000 standard cells.
+fbrx is one receive demodulator slice of the TEDS base-station baseband chip. It demodulates 24 slot-aligned streams, which are the two diversity branches of 12 carriers of up to 150 kHz each. For every stream and symbol it windows and folds the newest samples through the root-raised-cosine prototype (roll-off 0.2), runs a direct DFT with a per-symbol rotation, replaces the sync and pilot positions by channel samples, and at the end of each burst sends the frequency offset and timing estimates. The chip has two such slices, one for each sector. The block is one flat IHP SG13G2 layout clocked at 103 MHz, with six SRAMs and about 47,000 standard cells (47,249 logic cells at synthesis).
 
 The air interface follows "Frequency Recovery and Receiver Design Issues in FBMC Wireless Systems", Section 2.2 (the polyphase filter bank receiver) and Section 2.3 (pilot-aided estimation). Its parameters are 2,400 symbols per second, 2.7 kHz subcarrier spacing, 8 to 48 subcarriers, M = 9N/8 samples per symbol and pilots every fifth symbol on alternate subcarriers (Requirements, Function). Everything visible at the ports and registers is given in the interface specification. This document gives the structure, the budgets and the physical plan.
 
@@ -163,4 +163,24 @@ The grid uses Metal5 and TopMetal1 only, and TopMetal2 belongs to the chip. Meta
 Outline
 -------
 
-The outline is derived from the first synthesis of the full RTL and is recorded here with the run that made it.
+The outline follows from the synthesized standard-cell area, the macro area and the starting utilization of 53%, with the die four times wider than high (flow/outline.tcl).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - macros, 3 x 784.48 x 336.46 + 416.64 x (336.46 + 191.34 + 118.78) um
+     - 1,061,230 um2
+   * - standard cells at synthesis (Booth multipliers, ABC buffers removed)
+     - 754,177 um2
+   * - core area, (1,061,230 + 754,177) / 0.53
+     - 3,425,296 um2
+   * - margin, 17.5 um rounded up to the site (0.48 um) and row (3.78 um) grid
+     - 17.76 um in x, 18.90 um in y
+   * - core, 241 rows
+     - 3,759.36 x 910.98 um
+   * - die
+     - 3,794.88 x 948.78 um (4.000 : 1)
+
+The die height solves the 4 : 1 ratio with the margins included. The core height is then rounded to whole rows and the width to whole sites, which leaves the utilization at 53.0%. The three banks take 2.35 mm of the south edge, which leaves a control region about 1.4 mm wide at the west end. The outline is fixed at RTL freeze.
