@@ -43,3 +43,24 @@ input_ns = [0.0, 1.0]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 1.0]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_in_reset", "u_regs.cross_ack", "u_ring.cross_req"]
+reason = "handshake request and acknowledge and the core reset flag, each through a two-flop fbrx_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, asserted at once and released through fbrx_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cross_write", "u_ring.cross_address", "u_ring.cross_wdata"]
+reason = "held request words, stable while the request is high and copied by the core on the synchronized request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cross_status", "u_regs.cross_rdata"]
+reason = "held response words, stable while the acknowledge is high and captured by the ring side on the synchronized acknowledge"
