@@ -64,3 +64,8 @@ reason = "held request words, stable while the request is high and copied by the
 scheme = "qualified"
 from = ["u_regs.cross_status", "u_regs.cross_rdata"]
 reason = "held response words, stable while the acknowledge is high and captured by the ring side on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "the sample is 14-bit I and Q in 16-bit halves of TDATA, and the top two bits of each half are ignored by the interface specification"
