@@ -21,7 +21,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS)
 
 # what CI runs on every landing
-ci: model-check function ci-flow early
+ci: model-check function ci-flow early check-utilization check-scan
 
 # every level from a clean checkout to GDS, then the whole sign-off
 signoff:
