@@ -23,6 +23,9 @@ early: place
 # what CI runs on every landing
 ci: model-check function ci-flow early check-utilization check-scan
 
-# every level from a clean checkout to GDS, then the whole sign-off
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# the one level from a clean checkout to GDS, the whole sign-off, then the project's own checks
+signoff: layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
