@@ -54,7 +54,10 @@ set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[7]}]
 # test controls
 # The flow reads this file with FBRX_SCAN_FREE set and leaves scan_en and test_mode free, so that repair also covers the shift paths.
 if {[info exists ::env(FBRX_SCAN_FREE)]} {
-    set_input_delay {*}$clk_arrival 0.0 [get_ports {scan_en test_mode}]
+    # Both change only between test phases. An input delay on clk would time the ring domain against a clock without a common period, so they get a one-cycle bound from the port instead.
+    set_max_delay 9.708 -from [get_ports {scan_en test_mode}]
+    # static test controls have no hold relation
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
 } else {
     # scan_en is low in functional operation
     set_case_analysis 0 [get_ports scan_en]
@@ -65,7 +68,13 @@ if {[info exists ::env(FBRX_SCAN_FREE)]} {
 # asynchronous resets
 # rst_n and ring_rst_n only enter fbrx_reset_sync, which asserts asynchronously and releases through two flops.
 set_max_delay 9.708 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# no hold relation exists for an asynchronous reset input
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# The shift mode times reset removal from the ports, so the flow keeps that check for hold repair.
+if {[info exists ::env(FBRX_SCAN_FREE)]} {
+    set_input_delay {*}$clk_arrival -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$ring_arrival -min 0.0 [get_ports ring_rst_n]
+} else {
+    # no hold relation exists for an asynchronous reset input
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
 
 source constraints/fbrx_crossings.sdc

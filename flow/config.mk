@@ -21,10 +21,14 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# The stock metrics cost about three minutes a stage at this size. The flow reports give the figures instead.
+export SKIP_REPORT_METRICS = 1
+
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
+export SYNTH_ARGS = -booth
 export ABC_CLOCK_PERIOD_IN_PS = 9708
 export REMOVE_ABC_BUFFERS = 1
 
@@ -53,10 +57,24 @@ export POST_GLOBAL_PLACE_TCL = $(FBRX_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FBRX_FLOW)/supplies.tcl
 
 # clock tree
+# clk enters at the east edge, about 2 mm from the middle of the sinks, so trunk buffers stand 250 um apart to keep latency down.
+# Balancing levels evens the gated branches against the free ones, which sets most of the core skew.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 250
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FBRX_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FBRX_FLOW)/route_layers.tcl
+# antennas are repaired in route_ready.tcl, with a margin on the ratio
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FBRX_FLOW)/route_ready.tcl
+export POST_DETAIL_ROUTE_TCL = $(FBRX_FLOW)/supplies.tcl
+
+# fill, without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

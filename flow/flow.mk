@@ -16,8 +16,11 @@ SYNTH_INPUTS = $(FBRX_RTL_FILES) flow/config.mk
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sum flow/config.mk $(SDC_FILES) flow/outline.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk $(SDC_FILES) flow/pins_free.tcl flow/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl
+CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk $(SDC_FILES) flow/cts.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/route_ready.tcl flow/supplies.tcl
+FINAL_INPUTS = $(STAMPS)/route.sum flow/config.mk
 
-.PHONY: synth floorplan place flow-report check-floorplan check-floorplan-fails ci-flow
+.PHONY: synth floorplan place cts route final layout flow-report stage-report check-floorplan check-floorplan-fails ci-flow
 
 synth:
 	@$(STAGE) $(STAMPS)/synth.sum $(SYNTH_INPUTS) -- \
@@ -33,6 +36,22 @@ place: floorplan
 	@$(STAGE) $(STAMPS)/place.sum $(PLACE_INPUTS) -- \
 	    $(ORFS) do-place
 
+cts: place
+	@$(STAGE) $(STAMPS)/cts.sum $(CTS_INPUTS) -- \
+	    $(ORFS) do-cts
+
+# Global routing stops on overflow, and flow/route_ready.tcl stops on timing that detailed routing could not recover.
+route: cts
+	@$(STAGE) $(STAMPS)/route.sum $(ROUTE_INPUTS) -- \
+	    $(ORFS) do-5_1_grt do-5_2_route
+
+final: route
+	@$(STAGE) $(STAMPS)/final.sum $(FINAL_INPUTS) -- \
+	    $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+layout: final
+	@QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
+
 flow-report: place
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=fbrx_report > $(FLOW_WORK)/report.log 2>&1; \
 	    status=$$?; grep -v "^read_\|^\[INFO" $(FLOW_WORK)/report.log; exit $$status
@@ -41,14 +60,19 @@ flow-report: place
 	    ! grep -E "STA-0349|STA-047[0-9]" $$log || { echo "FAIL: a constraint matches nothing"; exit 1; }; \
 	done
 
+# timing, electrical limits and cell count of a stage after the tree, in one mode
+REPORT_STAGE ?= 6_final
+REPORT_MODE ?= func
+stage-report:
+	@FBRX_STAGE=$(REPORT_STAGE) FBRX_MODE=$(REPORT_MODE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl \
+	    RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_$(REPORT_MODE)
+
 check-floorplan: place
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb \
-	    CHECK_SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
 
 # The bad case must fail on its wrong pin side, not on anything else.
 check-floorplan-fails: place
-	@CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb \
-	    CHECK_SETTINGS=tests/cases/flow_settings_bad_pin_side.mk $(CHECK_FLOORPLAN) > $(FLOW_WORK)/check_bad_case.log 2>&1; \
+	@CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SETTINGS=tests/cases/flow_settings_bad_pin_side.mk $(CHECK_FLOORPLAN) > $(FLOW_WORK)/check_bad_case.log 2>&1; \
 	    status=$$?; grep "FAIL" $(FLOW_WORK)/check_bad_case.log; \
 	    test $$status -ne 0 && grep -q "FAIL: the settings put ring_clk on the east edge" $(FLOW_WORK)/check_bad_case.log
 

@@ -1,4 +1,4 @@
-set cell_area 857019.0
+set cell_area 754177.0
 set utilization 0.53
 set aspect 4.0
 set margin 17.5

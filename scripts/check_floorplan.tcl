@@ -1,5 +1,3 @@
-set target_utilization 53.0
-set utilization_tolerance 2.0
 set minimum_keep_out 20.0
 set pin_sides {
     north {s_axis_*}
@@ -40,7 +38,7 @@ proc microns {block value} {
     return [expr {double($value) / [$block getDbUnitsPerMicron]}]
 }
 
-foreach name {CHECK_DB CHECK_SYNTH_DB CHECK_SETTINGS} {
+foreach name {CHECK_DB CHECK_SETTINGS} {
     if {![info exists ::env($name)] || ![file exists $::env($name)]} {
         puts "FAIL: $name must name an existing file"
         exit 1
@@ -89,31 +87,11 @@ foreach {side key} {north FBRX_PINS_NORTH south FBRX_PINS_SOUTH west FBRX_PINS_W
     }
 }
 
-# utilization of the synthesized netlist in this core
+# placed database
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set core [$block getCoreArea]
-set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
 set keep_out [expr {round([dict get $settings FBRX_MACRO_HALO] * [$block getDbUnitsPerMicron])}]
-
-proc cell_area {block} {
-    set area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {$area + [microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
-    }
-    return $area
-}
-
-set synthesized [odb::dbDatabase_create]
-odb::read_db $synthesized $::env(CHECK_SYNTH_DB)
-set utilization [expr {100.0 * [cell_area [[$synthesized getChip] getBlock]] / $core_area}]
-puts [format "utilization at floorplan: %.1f%% (target %.1f%% within %.1f), placed: %.1f%%" \
-    $utilization $target_utilization $utilization_tolerance [expr {100.0 * [cell_area $block] / $core_area}]]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-    fail [format "utilization %.1f%% is outside %.1f%% +- %.1f" $utilization $target_utilization $utilization_tolerance]
-}
 
 # pins
 foreach bterm [$block getBTerms] {

@@ -1,0 +1,65 @@
+# The tree builder can leave a subtree root with 16 or 32 loads, while the Liberty fanout limit of 8 holds on clock nets too.
+# Such a buffer gets copies at its own place, and its loads are shared out among them in groups of at most eight by position.
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match {clkbuf_*} [$inst getName]] && ![string match {delaybuf_*} [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+        lassign [$inst getLocation] x y
+        for {set group 1} {$group < $groups} {incr group} {
+            set name "[$inst getName]_split$group"
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect [[$inst findITerm A] getNet]
+            set copy_net [odb::dbNet_create $block $name]
+            $copy_net setSigType CLOCK
+            [$copy findITerm X] connect $copy_net
+            foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr split
+        }
+    }
+    return $split
+}
+
+# clock fanout
+# A copy adds a load to the net above it, so the split runs until nothing is left over the limit.
+while {[set copies [split_clock_fanout 8]]} {
+    puts "clock fanout: $copies buffer copies"
+}
+global_connect
+
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again from scratch before repair.
+set ::clock_tree_built 1
+sta::clear_sta
+read_sdc $::env(FBRX_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup -corner slow -digits 3
+
+# setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# delay cells and buffers get their supply pins
+global_connect

@@ -15,7 +15,7 @@ The picture shows the placed design of run place-2 (flow/picture.py). The three 
 | clock | 9.708 ns (103 MHz), slow corner, 5% OCV, 0.3 ns setup uncertainty | +0.297 ns worst setup slack after placement, ideal clocks | place-2, a34ef09 |
 | hold, fast corner | 0 ns | -0.267 ns before any hold repair | place-2, a34ef09 |
 | throughput | 24,000 cycles for one symbol of all streams | 20,951 cycles at N = 48; 23,361 in the worst mix with the burst trailer | bench runs workload and mixed48, fd4c976 |
-| backpressure | results bit-identical with random ready | bit-identical over one burst of five symbols | bench run workload, random ready, fd4c976 |
+| backpressure | results bit-identical with random ready | bit-identical over five symbols of all 24 streams | bench run workload, random ready, fd4c976 |
 | starting utilization | 53% | 53.3% of the core at the synthesized area, outline 4.000 : 1 | scripts/utilization.tcl on place-2, 1da06d1 |
 | clock gating | at least 85% of flip-flops | 98.5% (6,439 of 6,534) | scripts/gating_share.tcl on place-2, 1da06d1 |
 | scan | every flip-flop on a chain, shifted at 25 MHz | 6,534 of 6,534 on eight chains (seven of 912 to 920, one of 94) | scripts/scan_shift.py on place-2, 1da06d1 |
