@@ -7,7 +7,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: ci bench function early signoff
+.PHONY: ci bench function early signoff picture
 
 # function checks on the RTL
 bench:
@@ -29,3 +29,7 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
+
+# the README's picture, reduced from the flow's
+picture: layout
+	convert $(FLOW_WORK)/pictures/fbrx_routed.png -resize 960x -colors 64 -strip doc/layout.png

@@ -70,3 +70,39 @@ Every run that decided something has a record in this folder. Slack is at the sl
      -
      - 857,019 (cells at synthesis)
      - First placement
+   * - place-3, lanes 3, Booth
+     - placement
+     - +0.679
+     - 0
+     - -0.275
+     -
+     -
+     - 865,598
+     - First clock tree and route
+   * - route-1 at the tree
+     - clock tree
+     - +0.529
+     - 0
+     - +0.046
+     -
+     -
+     - 965,771
+     - First clock tree and route
+   * - route-1 at global route
+     - global route
+     - +0.301
+     - 0
+     - +0.023
+     - 0
+     -
+     - 967,474
+     - First clock tree and route
+   * - route-1, final
+     - GDS
+     - +0.924
+     - 0
+     - -0.008
+     - 0
+     - 0
+     - 967,518
+     - First clock tree and route
