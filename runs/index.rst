@@ -106,3 +106,12 @@ Every run that decided something has a record in this folder. Slack is at the sl
      - 0
      - 967,518
      - First clock tree and route
+   * - route-1, sign-off timing
+     - GDS
+     - +0.580
+     - 0
+     - -0.021
+     - 0
+     - 0
+     - 967,518
+     - First sign-off timing

@@ -6,17 +6,18 @@ fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-sta
 
 The picture shows the routed design of run route-1 (make layout draws it with flow/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. The clock trunk runs from the east edge along the logic band.
 
-**Status: not signed off.** The design has been taken to GDS once. On that layout the core skew, one hold endpoint and some SRAM pin loads miss their limits, and the whole `signoff` run has not been made yet. Each open item is listed below.
+**Status: not signed off.** The design has been taken to GDS once. On that layout the core skew, one hold endpoint, some SRAM pin loads and the scan port buffers miss their limits, and the whole `signoff` run has not been made yet. Each open item is listed below.
 
 ## Targets
 
-Figures are from the flow's own timing on extracted parasitics unless noted. Sign-off's own extraction and timing have not been run on this layout yet.
+Timing figures are from the timing group of the sign-off command on the routed layout (runs, First sign-off timing), others as noted.
 
 | target (Requirements) | limit | measured | run, commit |
 |---|---|---|---|
-| clock, setup | 9.708 ns (103 MHz), slow corner, 5% OCV, 0.3 ns uncertainty | +0.924 ns worst slack, TNS 0 | route-1, 2627377 |
-| hold | 0 ns at the fast corner, 0.05 ns uncertainty | -0.008 ns at one endpoint (u_intake scan input), +0.045 ns at the slow corner | route-1, 2627377 |
-| core skew | 0.6 ns | 0.636 ns (0.479 ns at the tree on estimated parasitics) | scripts/clock_skew.tcl on route-1 |
+| clock, setup | 9.708 ns (103 MHz), slow corner, 5% OCV, 0.3 ns uncertainty | +0.580 ns worst slack in func, +8.568 ns in shift | signoff --only timing on route-1, 2627377 |
+| hold | 0 ns at every corner, 0.05 ns uncertainty | -0.021 ns at one of 13,705 endpoints at the fast corner (a scan input in u_intake), +0.045 ns at typical | signoff --only timing on route-1, 2627377 |
+| slew, capacitance, fanout | Liberty limits, fanout 8 on clocks too | 4 SRAM input pins over their slew limit, 27 SRAM output pins over 64 fF, 12 scan ports without a buffer | signoff --only timing on route-1, 2627377 |
+| core skew | 0.6 ns | 0.636 ns on the flow's extraction (0.479 ns at the tree on estimated parasitics); the sign-off command's own figure is 0.603 ns | scripts/clock_skew.tcl on route-1 |
 | SRAM clock (DR5) | A_CLK lags its capture registers by at most 0.3 ns | 0.129 ns worst; read slack +0.902 ns worst (bank 0) | scripts/sram_clock.tcl on route-1 |
 | throughput | 24,000 cycles for one symbol of all streams | 20,951 cycles at N = 48; 23,361 in the worst mix with the burst trailer | bench runs workload and mixed48, fd4c976 |
 | backpressure | results bit-identical with random ready | bit-identical over five symbols of all 24 streams | bench run workload, random ready, fd4c976 |
@@ -65,9 +66,9 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 
 ## Open items
 
-- The whole `signoff` run on the routed layout (timing at every corner and mode with sign-off's extraction, gate-level simulation, equivalence, power, IR drop, DRC and LVS) has not been made.
-- Core skew is 0.636 ns against 0.6 ns on the routed layout. The latest register is the core reset synchronizer's second stage, the earliest a coefficient capture register.
-- One hold endpoint misses by 8 ps at the fast corner, and some SRAM pins exceed their Liberty slew (twiddle A_DIN, up to 0.69 ns against 0.60) and capacitance (A_DOUT of four SRAMs, up to 0.09 pF against 0.06). These need a scripted ECO on the routed database.
+- The whole `signoff` run on the routed layout has not been made. Of its checks, the function group and the timing group have been run; gate-level simulation, equivalence, power, IR drop, DRC and LVS have not.
+- Core skew is 0.636 ns against 0.6 ns on the routed layout. The latest register is the core reset synchronizer's second stage, whose clock pin also has a 194 ps edge at the typical corner against 150 ps.
+- One hold endpoint misses by 21 ps at the fast corner, SRAM pins exceed their Liberty slew (coefficient memory A_DIN, up to 0.77 ns against 0.60) and capacitance (A_DOUT, up to 101 fF against 64), twelve scan ports have no buffer, and 19 split clock nets have partial parasitics. These need a scripted ECO on the routed database, and each stands in signoff/pending.
 - The cell count is 43% above the planned 33,000 at the lane count that comes nearest it.
 - RTL freeze has not been declared, so the outline may still move.
 - Four mutants survive. The verification plan gives for each why no port-visible behaviour that the specification defines can show it.
