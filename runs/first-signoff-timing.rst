@@ -43,7 +43,7 @@ Diagnosis
 - The hold miss is a scan path from a bank capture register into the next flop of its chain, one of 13,705 endpoints. It is a matter of one delay cell.
 - The A_DOUT loads pass the macro's 64 fF limit once the wires are extracted, although repair at global route had cleared them on estimated parasitics, and four A_DIN pins of the coefficient memory see slow edges. Buffers at the pins, placed by an ECO, are the planned fix. The cause has not been traced further.
 - Twelve scan ports reach logic with no buffer. The chains are stitched after the flow buffers the ports, which is the likely cause and has not been confirmed.
-- The 19 nets with partial parasitics carry the names that flow/cts.tcl gives the clock nets it splits to hold the fanout limit of 8. In 6_final.odb each of them has wiring and its nine pins, and every name holds an escaped hierarchy separator (clkbuf_0_u_out\/gen_skid\[1\].clk_entry_split1), which the names of the unsplit tree nets do not. Whether the wiring reaches every pin, or whether only the names fail to match, has not been settled.
+- The 19 nets with partial parasitics carry the names that flow/cts.tcl gives the clock nets it splits to hold the fanout limit of 8. In 6_final.odb each of them has wiring and its nine pins. Escaped hierarchy separators in the names are not the cause, since 1,584 of the other clock nets carry them too and are extracted. Whether the wiring of the split nets reaches every pin has not been settled.
 - The clock pin of the core reset synchronizer has a slow edge at the typical corner and is also the latest register, which makes the core skew miss of scripts/clock_skew.tcl (0.636 ns on the flow's extraction).
 
 Not run in this group: gatesim, equivalence, power, IR drop, DRC and LVS.
