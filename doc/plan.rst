@@ -97,7 +97,7 @@ Memories
      - last pilots and the correlation sums of each stream
      - 416.64 x 336.46
 
-The macros cover 1.061 mm2. Every SRAM output is captured by a register placed at its pins, with no logic in between. The read of a 1024-word macro takes 7.33 ns at the slow corner, or 7.70 ns with the 5% derate. With 0.3 ns of setup uncertainty and a 0.33 ns scan flip-flop setup this leaves 1.38 ns of the 9.708 ns period for the clock skew between the macro and its capture registers and for the wire to them. A_CLK therefore shares the clock gate of its capture registers, and it may lead them but never lag them by more than 0.3 ns at the slow corner.
+The macros cover 1.061 mm2. Every SRAM output is captured by a register with no logic in between. Every SRAM signal pin has a buffer beside it, so that the pin's own net stays a few microns long wherever its register is placed. Without them, extracted wiring put up to 101 fF on the outputs, against the 64 fF that their Liberty allows, and 0.77 ns edges on inputs that allow 0.60 ns. The read of a 1024-word macro takes 7.33 ns at the slow corner, or 7.70 ns with the 5% derate. With 0.3 ns of setup uncertainty and a 0.33 ns scan flip-flop setup this leaves 1.38 ns of the 9.708 ns period for the clock skew between the macro and its capture registers and for the wire to them. A_CLK therefore shares the clock gate of its capture registers, and it may lead them but never lag them by more than 0.3 ns at the slow corner.
 
 Clocks and resets
 -----------------
@@ -118,7 +118,7 @@ Clocks and resets
      - 40 ns, asynchronous to clk
      - 40 ns
 
-The two clocks meet only in the ring crossing, a four-phase request and acknowledge handshake through fbrx_sync with held data on both sides. rst_n resets the core domain and ring_rst_n the ring domain, each through its own fbrx_reset_sync. In test mode the reset synchronizers pass the raw reset and every clock gate is held open.
+The two clocks meet only in the ring crossing, a four-phase request and acknowledge handshake through fbrx_sync with held data on both sides. rst_n resets the core domain and ring_rst_n the ring domain, each through its own fbrx_reset_sync. In test mode the reset synchronizers pass the raw reset and every clock gate is held open. The core reset synchronizer is placed at the middle of the core's registers, because it drives the reset tree of the whole core and shares a clock leaf with them.
 
 clk enters on the east edge and feeds a trunk along the logic band above the banks. Core skew is at most 0.6 ns, because the lanes run in lockstep over the full length of the block (Requirements, Targets). The Liberty fanout limit of 8 holds on clock nets too. Each SRAM has its own sub-tree behind the clock gate of its capture registers.
 

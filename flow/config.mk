@@ -31,6 +31,7 @@ export ABC_AREA = 1
 export SYNTH_ARGS = -booth
 export ABC_CLOCK_PERIOD_IN_PS = 9708
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(FBRX_FLOW)/canonicalize.tcl
 
 # floorplan
 export DIE_AREA = $(shell tclsh $(FBRX_FLOW)/outline.tcl die)
@@ -53,7 +54,7 @@ export PDN_TCL = $(FBRX_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FBRX_FLOW)/pins_free.tcl
 export PRE_IO_PLACEMENT_TCL = $(FBRX_FLOW)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(FBRX_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FBRX_FLOW)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FBRX_FLOW)/supplies.tcl
 
 # clock tree
@@ -65,7 +66,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SI
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FBRX_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

@@ -1,5 +1,8 @@
 # The tree builder can leave a subtree root with 16 or 32 loads, while the Liberty fanout limit of 8 holds on clock nets too.
 # Such a buffer gets copies at its own place, and its loads are shared out among them in groups of at most eight by position.
+# Copies and their nets get names of their own, because a net named like an instance breaks the Verilog and SPEF views.
+set ::clock_copies 0
+
 proc split_clock_fanout {limit} {
     set block [ord::get_db_block]
     set split 0
@@ -23,12 +26,12 @@ proc split_clock_fanout {limit} {
         set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
         lassign [$inst getLocation] x y
         for {set group 1} {$group < $groups} {incr group} {
-            set name "[$inst getName]_split$group"
-            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            set index [incr ::clock_copies]
+            set copy [odb::dbInst_create $block [$inst getMaster] "clkbuf_copy_$index"]
             $copy setLocation $x $y
             $copy setPlacementStatus PLACED
             [$copy findITerm A] connect [[$inst findITerm A] getNet]
-            set copy_net [odb::dbNet_create $block $name]
+            set copy_net [odb::dbNet_create $block "clknet_copy_$index"]
             $copy_net setSigType CLOCK
             [$copy findITerm X] connect $copy_net
             foreach load [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {

@@ -12,10 +12,11 @@ STAGE = flow/stage.sh
 SDC_FILES = constraints/fbrx_func.sdc constraints/fbrx_shift.sdc constraints/fbrx_crossings.sdc
 CHECK_FLOORPLAN = openroad -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
-SYNTH_INPUTS = $(FBRX_RTL_FILES) flow/config.mk
+SYNTH_INPUTS = $(FBRX_RTL_FILES) flow/config.mk flow/canonicalize.tcl
 FLOORPLAN_INPUTS = $(STAMPS)/synth.sum flow/config.mk $(SDC_FILES) flow/outline.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk $(SDC_FILES) flow/pins_free.tcl flow/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk $(SDC_FILES) flow/pins_free.tcl flow/pins.tcl flow/after_global_place.tcl \
+               flow/reset_place.tcl flow/scan_stitch.tcl flow/pin_buffers.tcl flow/supplies.tcl
 CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk $(SDC_FILES) flow/cts.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/route_ready.tcl flow/supplies.tcl
 FINAL_INPUTS = $(STAMPS)/route.sum flow/config.mk
