@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 8
 
 include model/model.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 .PHONY: ci bench function early signoff picture

@@ -72,4 +72,24 @@ Delays count from the mean clock arrival at the block's registers. Every port is
 Hand-off views
 --------------
 
-make handoff writes the GDS, the LEF abstract, Liberty timing views for the slow and fast corners, the netlist, SPEF for each corner and the SDC of each mode into build/handoff/. The model is model/fbrx_model.py.
+make views writes the hand-off views of the signed-off layout into build/views/, and make signoff makes them too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - fbrx.gds
+     - the final layout
+   * - fbrx.lef
+     - abstract with signal pins on Metal2 and Metal3, VDD and VSS pins on the TopMetal1 straps, Metal1 to TopMetal1 blocked over the block
+   * - fbrx.v
+     - final netlist without supply connections, fill or decap cells
+   * - fbrx_slow.spef, fbrx_typ.spef, fbrx_fast.spef
+     - parasitics extracted with the kit's rules, capacitance scaled by 1.12 and 0.88 for the slow and fast corners
+   * - fbrx_slow.lib, fbrx_typ.lib, fbrx_fast.lib
+     - timing models, each written in a session with only its corner loaded
+   * - fbrx_func.sdc, fbrx_shift.sdc
+     - the constraints of each mode, self-contained
+
+Net names in the SPEF hold slashes that are not hierarchy, so the files declare the divider as a vertical bar. A top must read them with the path divider set to it (sta::set_path_divider in OpenSTA). The timing models carry no on-chip variation, because write_timing_model ignores derates, so a top must derate the block's arcs itself. There is no timing model of the shift mode, in which scan_en and test_mode are held by case analysis. The abstract carries no antenna figures, so a top must protect the nets that cross the block's edge. The model is model/fbrx_model.py.

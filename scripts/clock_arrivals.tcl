@@ -65,8 +65,9 @@ proc load_design {check limit} {
     if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
         cannot_run $check $limit "CHECK_DB must name an existing database"
     }
+    # standard cells as the flow and sign-off read them, from the flow's copy of the kit
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     read_db $::env(CHECK_DB)
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
