@@ -24,11 +24,14 @@ early: place
 # what CI runs on every landing
 ci: model-check function ci-flow early check-utilization check-scan
 
-# the one level from a clean checkout to GDS, the whole sign-off, then the project's own checks
+# the one level from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off views
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, which must then be committed.
+SIGNOFF_RECORD ?=
 signoff: layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=base || status=1; \
 	exit $$status
 
 # the README's picture, reduced from the flow's

@@ -3,10 +3,11 @@ CHECKS_CASES = tests/cases/checks
 CHECKS_OPENROAD = timeout 1800 openroad -no_splash -threads 4 -exit
 
 # The latest layout is chosen when the recipe runs, so that a flow run earlier in the same make sees its own result.
-CHECKS_LAYOUT ?= $$(for stage in 6_final 5_route 4_cts 3_place; do \
-    if test -f $(FLOW_RESULTS)/$$stage.odb; then echo $(FLOW_RESULTS)/$$stage.odb; break; fi; done)
-CHECKS_SPEF ?= $$(case "$(CHECKS_LAYOUT)" in *6_final.odb) ls $(FLOW_RESULTS)/6_final.spef 2>/dev/null;; esac)
-CHECKS_NETLIST ?= $$(ls $(FLOW_RESULTS)/6_final.v 2>/dev/null || echo $(CHECKS_LAYOUT))
+CHECKS_ECO = $(FLOW_WORK)/results/ihp-sg13g2/fbrx/eco
+CHECKS_LAYOUT ?= $$(for db in $(CHECKS_ECO)/6_final.odb $(addprefix $(FLOW_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb); do \
+    if test -f $$db; then echo $$db; break; fi; done)
+CHECKS_SPEF ?= $$(case "$(CHECKS_LAYOUT)" in *6_final.odb) ls $$(dirname $(CHECKS_LAYOUT))/6_final.spef 2>/dev/null;; esac)
+CHECKS_NETLIST ?= $$(case "$(CHECKS_LAYOUT)" in *6_final.odb) ls $$(dirname $(CHECKS_LAYOUT))/6_final.v 2>/dev/null;; *) echo $(CHECKS_LAYOUT);; esac)
 CHECKS_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_1_floorplan.odb
 CHECKS_SYNTH_DB ?= $(FLOW_RESULTS)/1_synth.odb
 FLOW_SETTING = $$($(MAKE) -s --no-print-directory -f flow/config.mk --eval 'setting: ; @echo $$($(1))' setting)
