@@ -6,6 +6,7 @@ SIGNOFF_JOBS ?= 8
 include model/model.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 .PHONY: ci bench function early signoff picture

@@ -74,3 +74,14 @@ reason = "synthesis moves part of the address compare ahead of address_held, int
 what = "unread_input"
 names = ["s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
 reason = "the sample is 14-bit I and Q in 16-bit halves of TDATA, and the top two bits of each half are ignored by the interface specification"
+
+# outline fixed at RTL freeze: die 3,794.88 x 948.78 um, core 3,759.36 x 910.98 um
+[[goal]]
+figure = "die_area_um2"
+min = 3600506
+max = 3600507
+
+[[goal]]
+figure = "core_area_um2"
+min = 3424701
+max = 3424702

@@ -1,0 +1,14 @@
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fbrx/eco
+ECO_INPUTS = $(STAMPS)/final.sum flow/eco.tcl flow/config.mk $(SDC_FILES)
+ECO_FLOW = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco
+
+# The ECO edits the routed database into 6_1_fill.odb of its own variant, and the stock final steps write the rest.
+# Its session also loads the typical corner, so that its figures cover the corners that sign-off reads.
+eco: final
+	@$(STAGE) $(STAMPS)/eco.sum $(ECO_INPUTS) -- \
+	    sh -c '$(ECO_FLOW) CORNERS="slow fast typ" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	           $(ECO_FLOW) do-6_report do-gds && \
+	           cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc'
+	@grep -E "^(before|after|cells added|port buffers|pins over|endpoints left)" $(FLOW_WORK)/logs/ihp-sg13g2/fbrx/eco/6_eco.log
