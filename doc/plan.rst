@@ -183,4 +183,4 @@ The outline follows from the synthesized standard-cell area, the macro area and 
    * - die
      - 3,794.88 x 948.78 um (4.000 : 1)
 
-The die height solves the 4 : 1 ratio with the margins included. The core height is then rounded to whole rows and the width to whole sites, which leaves the utilization at 53.0%. The three banks take 2.35 mm of the south edge, which leaves a control region about 1.4 mm wide at the west end. The outline is fixed at RTL freeze.
+The die height solves the 4 : 1 ratio with the margins included. The core height is then rounded to whole rows and the width to whole sites, which leaves the utilization at 53.0%. The three banks take 2.35 mm of the south edge, which leaves a control region about 1.4 mm wide at the west end. The outline is fixed at RTL freeze. Since state registers keep their encoding, synthesis gives 748,288 um2 of standard cells, which puts the starting utilization at 52.84% of the same core.

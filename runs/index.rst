@@ -115,3 +115,57 @@ Every run that decided something has a record in this folder. Slack is at the sl
      - 0
      - 967,518
      - First sign-off timing
+   * - route-1, whole sign-off
+     - GDS
+     - +0.580
+     - 0
+     - -0.021
+     - 0
+     - 0
+     - 967,518
+     - First full sign-off
+   * - route-1 after make eco
+     - GDS
+     - +0.590
+     - 0
+     - +0.017
+     - 0
+     -
+     -
+     - ECO stage
+   * - route-2 at global route
+     - global route
+     - +0.189
+     - 0
+     - -0.004
+     - 0
+     -
+     -
+     - Second route
+   * - route-2, sign-off timing
+     - GDS
+     - +0.123
+     - 0
+     - -0.026
+     - 0
+     - 0
+     -
+     - Second route
+   * - route-3 at global route
+     - global route
+     - +0.077
+     - 0
+     - +0.055
+     - 0
+     -
+     -
+     - Sign-off of route-3
+   * - route-3, whole sign-off
+     - GDS
+     - +0.804
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 975,249
+     - Sign-off of route-3
