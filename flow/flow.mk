@@ -1,5 +1,6 @@
 FLOW_WORK ?= $(CURDIR)/build/flow
-NUM_CORES ?= 4
+# The signed-off layout was built with 8 threads, and the count is pinned so that a rebuild repeats it.
+NUM_CORES ?= 8
 FBRX_RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
