@@ -83,3 +83,9 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 24000
+
+# outline fixed at RTL freeze: die 3,794.88 x 948.78 um, 53% of the core at the synthesized area
+[[goal]]
+figure = "die_area_um2"
+min = 3600506
+max = 3600507
