@@ -1,7 +1,9 @@
 Integration notes
 =================
 
-The chip has two fbrx slices, one for each sector. Each slice takes the samples of its sector's 24 streams from the down-converter on its north edge and sends subcarrier results to the equalizer and turbo decoder on its south edge. Both slices sit on the configuration ring, which enters and leaves on the west edge.
+The chip has two fbrx slices, one for each sector. Each slice takes the samples of its sector's 24 streams from the down-converter on its north edge and sends subcarrier results to the equalizer and turbo decoder on its south edge. Both slices sit on the configuration ring, which enters and leaves on the west edge, and clock and test enter on the east edge. A slice is one flat IHP SG13G2 block of 3,794.88 x 948.78 um with six SRAMs. Its signals are routed on Metal1 to Metal5, its supply straps are on TopMetal1, and TopMetal2 over the block belongs to the chip.
+
+Figures marked route-3 were measured on the routed database of run route-3, the signed-off layout (Sign-off of route-3). They must be measured again on any later layout.
 
 Stream numbering
 ----------------
@@ -39,40 +41,245 @@ A core reset (rst_n) stops the core at once. Beats in flight on both AXI4-Stream
 
 Results before the applied symbol, and the estimates of a burst that a reset cut, are not valid. A ring reset (ring_rst_n) alone does not disturb the core or its registers. An access in progress during either reset lands whole or not at all (Interface, Resets).
 
+Pins
+----
+
+Positions are pin centres in um from the lower left corner of the block, along the edge named. Pins on Metal2 are 0.20 um wide and 0.72 um deep, and pins on Metal3 are 0.72 um deep and 0.20 um wide. The positions are those of route-3, and the pin placement script sets their order and side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - position
+   * - north (y = 948.78)
+     - s_axis_tuser[5:0]
+     - Metal2
+     - x 1,689.12 to 1,838.88
+   * - north
+     - s_axis_tready, s_axis_tvalid
+     - Metal2
+     - x 1,816.80 and 1,817.76
+   * - north
+     - s_axis_tdata[31:0]
+     - Metal2
+     - x 2,073.12 to 2,102.88
+   * - south (y = 0)
+     - m_axis_tready, m_axis_tvalid
+     - Metal2
+     - x 740.64 and 741.60
+   * - south
+     - m_axis_tdata[63:0]
+     - Metal2
+     - x 747.36 to 1,014.24
+   * - south
+     - m_axis_tuser[7:0], m_axis_tlast
+     - Metal2
+     - x 793.44 to 913.44
+   * - west (x = 0)
+     - ring_clk
+     - Metal3
+     - y 553.14
+   * - west
+     - ring_in_data[7:0], ring_in_frame, ring_out_data[7:0], ring_out_frame, ring_rst_n
+     - Metal3
+     - y 553.98 to 569.10
+   * - east (x = 3,794.88)
+     - scan_out[7:0]
+     - Metal3
+     - y 375.90 to 381.78
+   * - east
+     - clk
+     - Metal3
+     - y 382.62
+   * - east
+     - scan_en, scan_in[7:0], test_mode
+     - Metal3
+     - y 383.46 to 391.02
+   * - east
+     - rst_n
+     - Metal3
+     - y 902.58
+
 Port timing
 -----------
+
+The block was closed to the budgets below, in the func and shift modes. Delays count from the mean clock arrival at the block's registers, and every minimum delay is 0 ns. Every input is driven by an sg13g2_buf_4 and every output is loaded with 20 fF in the constraints. The chip times the block with its timing models, which carry the block's own delays (see Hand-off views), so the budgets only show what the block was built for.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - budget outside the block
+     - func
+     - shift
    * - s_axis_tdata, s_axis_tuser, s_axis_tvalid
      - clk
      - input delay 4.4 ns
+     - input delay 16 ns
    * - s_axis_tready
      - clk
      - output delay 3.9 ns
+     - output delay 16 ns
    * - m_axis_tdata, m_axis_tuser, m_axis_tlast, m_axis_tvalid
      - clk
      - output delay 3.9 ns
+     - output delay 16 ns
    * - m_axis_tready
      - clk
      - input delay 5.3 ns, since ready is produced deep inside the equalizer
+     - input delay 16 ns
    * - ring_in_data, ring_in_frame
      - ring_clk
+     - input delay 16 ns
      - input delay 16 ns
    * - ring_out_data, ring_out_frame
      - ring_clk
      - output delay 16 ns
+     - output delay 16 ns
+   * - scan_in[6:0], scan_out[6:0]
+     - clk
+     - 1 ns, a nominal budget for ports that carry no functional data
+     - 16 ns
+   * - scan_in[7], scan_out[7]
+     - ring_clk
+     - 1 ns, as above
+     - 16 ns
+   * - rst_n, ring_rst_n
+     - clk, ring_clk
+     - at most 9.708 ns from the port to the reset synchronizer, without hold
+     - input delay 16 ns, removal timed
+   * - scan_en, test_mode
+     - none
+     - held at 0
+     - held at 1
 
-Delays count from the mean clock arrival at the block's registers. Every port is driven by an sg13g2_buf_4 and loaded with 20 fF in the constraints. In scan shift both clocks run at 40 ns, and scan_in and scan_out have 16 ns each.
+Clocks
+------
+
+clk enters on the east edge and drives a trunk along the logic band above the banks. ring_clk enters on the west edge beside the ring ports. The two clocks are asynchronous. Every path between them ends on the first stage of a two-flop synchronizer or starts at a held register that is stable while its handshake is synchronized, so the chip may run them from unrelated sources and must time them as asynchronous clock groups. In the func mode clk has a period of 9.708 ns (103 MHz) and ring_clk one of 40 ns. In the shift mode both run at 40 ns (25 MHz).
+
+Insertion delays below are measured from the clock pin to the clock pins of the registers, with the hand-off parasitics and without on-chip variation, on route-3. The spread is the latest arrival less the earliest. The timing models carry the same extremes as their min_clock_tree_path and max_clock_tree_path arcs, which a chip's clock tree can balance against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk, 6,425 flip-flops
+     - clk spread
+     - clk, 6 SRAMs
+     - ring_clk, 91 flip-flops
+     - ring_clk spread
+   * - slow
+     - 2.023 to 2.642 ns, mean 2.425
+     - 0.619 ns
+     - 2.019 to 2.380 ns
+     - 0.713 to 0.816 ns
+     - 0.103 ns
+   * - typical
+     - 1.329 to 1.719 ns, mean 1.587
+     - 0.390 ns
+     - 1.313 to 1.556 ns
+     - 0.467 to 0.549 ns
+     - 0.082 ns
+   * - fast
+     - 0.928 to 1.205 ns, mean 1.114
+     - 0.277 ns
+     - 0.909 to 1.090 ns
+     - 0.333 to 0.387 ns
+     - 0.054 ns
+
+The block's target for the clk spread is 0.6 ns (Requirements, Targets), which route-3 misses by 0.019 ns at the slow corner. Port timing is unaffected, because the port budgets count from the mean arrival and the models carry each port's own registers.
+
+Power
+-----
+
+The block's supply pins are TopMetal1 straps that run north to south over the full core height, from y = 18.3 to y = 930.5 um. The chip's TopMetal2 grid must run east to west across them and connect to every strap by TopVia2 where it crosses. Nothing of the block lies on TopMetal2 or TopVia2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - strap width
+     - 2.2 um
+   * - pitch of the straps of one net
+     - 75.6 um
+   * - first VSS strap, centre
+     - x = 31.36 um, 13.6 um from the west edge of the core (x = 17.76 um)
+   * - first VDD strap, centre
+     - x = 69.16 um, 37.8 um east of each VSS strap
+   * - straps of each net
+     - 50 (route-3), the last VDD strap centred at x = 3,773.56 um
+   * - nominal supply
+     - 1.2 V
+
+The static drop limit of 3% on each rail is shared between the block and the chip, because their drops add. The sign-off command computes the block's own drop with every strap fed as an ideal source. The rest of the 36 mV (3% of 1.2 V) is the budget of the chip's grid, bumps and package, measured at the straps. The block drew 48.5 mW at the typical corner in the workload run on route-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop (route-3)
+     - left to the chip
+   * - VDD
+     - 1.50 mV (0.12%)
+     - 34.5 mV (2.88%)
+   * - VSS
+     - 1.00 mV (0.08%)
+     - 35.0 mV (2.92%)
+
+Scan
+----
+
+Every flip-flop of the block is on one of eight scan chains. Chain k runs from scan_in[k] to scan_out[k], and each chain holds the flip-flops of one clock only, so no chain needs a lockup latch. The chains are stitched by location and start and end near the scan ports on the east edge. The SRAMs are not on the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flip-flops (route-3)
+   * - 0 to 6
+     - scan_in[6:0], scan_out[6:0]
+     - clk
+     - 913 to 923 each
+   * - 7
+     - scan_in[7], scan_out[7]
+     - ring_clk
+     - 91
+   * - all
+     -
+     -
+     - 6,516
+
+For shifting, scan_en and test_mode are held at 1 and both clocks run at up to 25 MHz. scan_in is taken and scan_out changes on the rising edge of the chain's clock, with the budgets given under Port timing. A chain holds while only the other clock runs, so the clk and ring_clk chains can be shifted together or apart. test_mode holds every clock gate open and lets rst_n and ring_rst_n act on the flip-flops directly, past the reset synchronizers, so both resets must be held high while shifting. scan_en and test_mode are constants in both modes that the block is timed in, and the flow closed them to one clk cycle (9.708 ns) from the port. In functional operation both must be held low. Capture at speed is not among the block's timed modes. make check-scan flushes a pattern through every chain of the final netlist.
+
+Fill and density
+----------------
+
+The block's rows are filled with sg13g2_fill_1 to sg13g2_fill_8 cells (117,656 on route-3) and hold no decap cells. The block has no Activ, GatPoly or metal fill shapes, and the sign-off DRC did not check density. The chip's fill must therefore cover the block's area on the merged layout, on every layer that the kit's rules hold to a density, and the chip's density check is the first that includes the block. The abstract blocks Metal1 to TopMetal1 over the whole block, so a fill step that reads only the abstract leaves the block empty. Fill must be placed from the block's layout, at the kit's spacing from its shapes.
+
+Model
+-----
+
+The reference model is model/fbrx_model.py, a bit-exact Python model of the block's function at its ports. It covers sample intake, fold, DFT with the per-symbol rotation, pilot and sync positions with their channel samples, the burst estimates, rounding and saturation, the ring registers and the effect of each reset. It has no notion of cycles, so the content and order of result beats are exact and their timing is not. make cases writes the testbench cases into tests/cases from it, and make model-check regenerates them, compares them with the committed ones and runs the model's own checks (rounding corners, CORDIC, coefficients, tones against floating point, demodulation and registers). Both run on Python 3 with NumPy.
 
 Hand-off views
 --------------
 
-make views writes the hand-off views of the signed-off layout into build/views/, and make signoff makes them too.
+make views writes the hand-off views of a routed layout, and make signoff makes them of the signed-off one. VIEWS_VARIANT names the flow variant whose routed database is read (eco by default, base for make signoff), VIEWS the folder that the views go to (build/views by default) and FLOW_WORK the flow's work folder. The views of the signed-off layout and their checks are made with:
+
+::
+
+    make views VIEWS_VARIANT=base
+    make views-check-fails VIEWS_VARIANT=base
+    make views-compare VIEWS_VARIANT=base
+    make views-compare-fails VIEWS_VARIANT=base
+
+The views themselves are never committed.
 
 .. list-table::
    :header-rows: 1
@@ -82,14 +289,78 @@ make views writes the hand-off views of the signed-off layout into build/views/,
    * - fbrx.gds
      - the final layout
    * - fbrx.lef
-     - abstract with signal pins on Metal2 and Metal3, VDD and VSS pins on the TopMetal1 straps, Metal1 to TopMetal1 blocked over the block
+     - abstract with signal pins on Metal2 and Metal3 and their antenna figures, VDD and VSS pins on the TopMetal1 straps, Metal1 to TopMetal1 blocked over the block, TopMetal2 free
    * - fbrx.v
-     - final netlist without supply connections, fill or decap cells
+     - final netlist without supply connections or fill cells
    * - fbrx_slow.spef, fbrx_typ.spef, fbrx_fast.spef
      - parasitics extracted with the kit's rules, capacitance scaled by 1.12 and 0.88 for the slow and fast corners
-   * - fbrx_slow.lib, fbrx_typ.lib, fbrx_fast.lib
-     - timing models, each written in a session with only its corner loaded
+   * - fbrx_CORNER_MODE.lib
+     - timing models for the corners slow, typ and fast and the modes func and shift, six in all
    * - fbrx_func.sdc, fbrx_shift.sdc
      - the constraints of each mode, self-contained
 
-Net names in the SPEF hold slashes that are not hierarchy, so the files declare the divider as a vertical bar. A top must read them with the path divider set to it (sta::set_path_divider in OpenSTA). The timing models carry no on-chip variation, because write_timing_model ignores derates, so a top must derate the block's arcs itself. There is no timing model of the shift mode, in which scan_en and test_mode are held by case analysis. The abstract carries no antenna figures, so a top must protect the nets that cross the block's edge. The model is model/fbrx_model.py.
+make views ends with make views-check, which reads every view and fails on a warning, on a missing file, on pins that differ from the netlist's ports, on supplies off TopMetal1, on anything on TopMetal2 or TopVia2, on a signal pin without its antenna figures, on a model without its statement of the derate, on models of one mode whose arcs differ between corners, and on an output that is not fastest at the fast corner. make views-check-fails shows it failing on a bad copy with each of these faults.
+
+Timing models and on-chip variation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off derates late paths by 1.05 and early paths by 0.95 at every corner, and write_timing_model ignores derates. A setup or hold arc of the model adds the data delay inside the block to the register's check and subtracts the clock's delay to that register, and the two take opposite derates, so no single factor on the arc is right. Each setup and hold arc is therefore taken from the timer with the derates set, on the block's netlist with its parasitics, after the timer has reproduced every arc of the nominal model within 2 ps. Delay arcs (clock-to-output and the clock tree paths) stay nominal. The chip derates them with its own set_timing_derate -early 0.95 and -late 1.05, as it derates every cell, and that leaves timing checks alone unless -cell_check is given. A chip that derates cell checks must set the block's derate to 1.0 for them. Each model states this in its comment attribute ("OCV: setup and hold arcs carry late 1.05 and early 0.95; delay arcs are nominal"). On route-3 the derate raised the setup arcs of the slow func model by 0.05 to 0.26 ns and its hold arcs by 0.05 to 0.17 ns, and those of the slow shift model by up to 0.37 and 0.29 ns.
+
+Clocks must be propagated in the chip's analysis once its tree is built. With an ideal clock, OpenSTA takes the block's clock tree path off every arc of the model, so that the block's registers sit at the ideal edge.
+
+make views-compare times every port of the block twice in OpenSTA, at each corner and in each mode: flat, on fbrx.v with its parasitics, and through the model in a top that passes the ports through. Both sides take the clocks, uncertainty, derates, case analysis and loads from the mode's SDC, propagated clocks, a zero budget on every port and the two clocks as asynchronous groups. The figures are the worst setup and hold slack of each clocked input and each output, and the target fails if any model slack is more than 10 ps from its flat one. The resets are left out in the func mode, where the block bounds them by set_max_delay. make views-compare-fails shows the nominal model failing it, with input slacks 0.04 to 0.16 ns too optimistic at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ports compared
+     - inputs, largest difference
+     - outputs, largest difference
+   * - slow, typical, fast, func (route-3)
+     - 145
+     - 0.000 ns
+     - 0.006 ns (ring_out_data[7])
+   * - slow, typical, fast, shift (route-3)
+     - 147
+     - 0.000 ns
+     - 0.006 ns (ring_out_data[7])
+
+Each model is written in an openroad session with only its corner loaded. With several corners loaded, the fast model took the slow corner's clock-to-output, which hides hold misses at the chip.
+
+Shift mode
+~~~~~~~~~~
+
+There is one model for each corner and mode, because write_timing_model times one set of constraints, and the two modes differ in clocks, case analysis and arcs. The shift models are written with the shift constraints, in which scan_en and test_mode are held at 1, both clocks run at 40 ns and the resets are timed for removal. The chip loads the model of the mode that it times. Neither model has arcs on scan_en and test_mode, which are held constant in both.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Each signal pin of the abstract carries the antenna figures of what its net reaches inside the block, summed over the cells on the port's net from the cell LEF that the flow uses. ANTENNAGATEAREA is the gate area of the cell inputs on the net (the buffer or hold cell beside each input port). ANTENNADIFFAREA is the diffusion area of the driving cell's output on each output, and of the antenna diode that the flow put on each of the ten ring inputs (ring_in_data, ring_in_frame and ring_rst_n). ANTENNAPARTIALMETALAREA gives the metal of the net's wire and pin shapes inside the block for each layer, where overlapping wire segments count twice, which errs on the safe side. Cut areas are left out. The four unread sample bits (s_axis_tdata[15:14] and s_axis_tdata[31:30]) reach no gate and have no gate area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (route-3)
+     - pins
+     - range
+   * - ANTENNAGATEAREA
+     - 59 inputs
+     - 0.1092 to 2.9016 um2
+   * - ANTENNADIFFAREA
+     - 92 outputs
+     - 0.7086 to 1.4136 um2
+   * - ANTENNADIFFAREA
+     - 10 ring inputs with a diode
+     - 2.0154 um2
+   * - ANTENNAPARTIALMETALAREA
+     - 63 inputs
+     - 0.144 to 263.756 um2
+   * - ANTENNAPARTIALMETALAREA
+     - 92 outputs
+     - 4.004 to 241.716 um2
+
+Names in the netlist and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Many net and instance names hold slashes that are not hierarchy. The netlist writes them as escaped identifiers, and the SPEF escapes the slashes (\\/) under the usual divider, so OpenSTA and OpenROAD read fbrx.v and a SPEF together without any setting. The SDC of each mode names the register that its port delays count from and needs neither the repository nor the sign-off helpers.

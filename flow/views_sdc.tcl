@@ -25,7 +25,7 @@ foreach {corner cells memories} {
         }
     }
     sta::set_path_divider |
-    read_spef -corner $corner $out/fbrx_$corner.spef
+    read_spef -corner $corner $work/fbrx_$corner.spef
     sta::set_path_divider /
 }
 
