@@ -83,3 +83,27 @@ check-utilization-fails:
 
 checks-fail:
 	$(call run_each,$(CHECKS_TARGETS:%=%-fails))
+
+# clock tree figures at every corner, for run records
+CHECK_DB ?= $(CHECKS_LAYOUT)
+CHECK_SPEF ?= $$(case "$(CHECK_DB)" in *6_final.odb) ls $$(dirname $(CHECK_DB))/6_final.spef 2>/dev/null;; esac)
+CLOCK_REPORT_FILE = $(CHECKS_WORK)/clock_report.txt
+CLOCK_REPORT_CORNERS = $(CHECKS_WORK)/clock_report_corners.txt
+CLOCK_REPORT = CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SUMMARY=$(CLOCK_REPORT_CORNERS) \
+    $(CHECKS_OPENROAD) scripts/clock_report.tcl
+
+.PHONY: clock-report
+
+# Every corner gets a session of its own, because corners read into one session mix their delays.
+# The last session adds the clock network and the corner table.
+clock-report:
+	@mkdir -p $(CHECKS_WORK)
+	@rm -f $(CLOCK_REPORT_FILE) $(CLOCK_REPORT_CORNERS)
+	@status=0; \
+	for corner in slow typ fast; do \
+	    CHECK_CORNER=$$corner $(CLOCK_REPORT) >> $(CLOCK_REPORT_FILE) 2>&1 || { status=1; break; }; \
+	    echo >> $(CLOCK_REPORT_FILE); \
+	done; \
+	test $$status -ne 0 || CHECK_CORNER= $(CLOCK_REPORT) >> $(CLOCK_REPORT_FILE) 2>&1 || status=1; \
+	cat $(CLOCK_REPORT_FILE); \
+	exit $$status
