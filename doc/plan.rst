@@ -40,7 +40,7 @@ Structure
      - fbrx_sram_*, fbrx_clock_gate, fbrx_sync, fbrx_reset_sync
      - kit SRAMs, sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer
 
-The architecture allows three or four lanes, and the count was chosen as the one whose first synthesis comes nearest 33,000 cells. Three lanes gave 46,975 logic cells and four gave 57,750, so LANES is 3 and the block has 24 streams and six SRAMs (runs, Lane count from the first synthesis).
+The architecture allows three or four lanes. The requirements estimated about 33,000 cells for the four-lane plan, and the lane count was chosen as the one whose first synthesis comes nearest that estimate. Three lanes gave 46,975 logic cells and four gave 57,750, so LANES is 3 and the block has 24 streams and six SRAMs (runs, Lane count from the first synthesis). The planned size is therefore about 47,000 logic cells. The specification sets a ceiling of 66,000 cells, within which synthesis settings may move the count.
 
 Stream s is held by lane s / 8 at slot s mod 8. Group g is slot g of every lane, and its streams are processed in lockstep. One tap or twiddle word per cycle is read from the coefficient store at the middle of the array and broadcast to every lane.
 
@@ -120,7 +120,13 @@ Clocks and resets
 
 The two clocks meet only in the ring crossing, a four-phase request and acknowledge handshake through fbrx_sync with held data on both sides. rst_n resets the core domain and ring_rst_n the ring domain, each through its own fbrx_reset_sync. In test mode the reset synchronizers pass the raw reset and every clock gate is held open. The core reset synchronizer is placed at the middle of the core's registers, because it drives the reset tree of the whole core and shares a clock leaf with them.
 
-clk enters on the east edge and feeds a trunk along the logic band above the banks. Core skew is at most 0.6 ns, because the lanes run in lockstep over the full length of the block (Requirements, Targets). The Liberty fanout limit of 8 holds on clock nets too. Each SRAM has its own sub-tree behind the clock gate of its capture registers.
+Core skew is at most 0.6 ns, because the lanes run in lockstep over the full length of the block (Requirements, Targets). clk enters on the east edge, about 1.9 mm from the middle of its registers, and is distributed in three parts:
+
+- A trunk of sg13g2_buf_16 at most 250 um apart carries clk from the port to the middle of the register band, on the mean row of the registers.
+- An H-tree of equal branches feeds eight taps, evenly spaced between the 1st and 99th percentile of the register positions along the block. Every tap is reached through the same number of buffers and the same wire length, and the trunk and H-tree nets have double width and spacing on Metal4 and Metal5.
+- Each clock gate is placed at the centroid of its registers and connected to the tap of its slice, as are the registers without a gate. The tree builder makes the local trees under each tap and under each clock gate, with clusters of at most eight, so that the fanout limit of 8 holds by construction.
+
+The tree builder balances each local tree on its own. A clock gate that drives a few registers next to it then reaches them several buffer delays before a gate whose registers span a lane. Every branch is therefore brought to one insertion delay, the latest, by delay cells and buffers in front of each early clock gate and in front of each early group of registers without one. Each SRAM shares the clock gate of its capture registers, and its registers are not delayed to match the SRAM's internal clock path, so A_CLK arrives with them. ring_clk is small and enters on the west edge, and its tree is built and balanced the same way from its port.
 
 Stall
 -----

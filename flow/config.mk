@@ -58,12 +58,14 @@ export POST_GLOBAL_PLACE_TCL = $(FBRX_FLOW)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FBRX_FLOW)/supplies.tcl
 
 # clock tree
-# clk enters at the east edge, about 2 mm from the middle of the sinks, so trunk buffers stand 250 um apart to keep latency down.
-# Balancing levels evens the gated branches against the free ones, which sets most of the core skew.
+# flow/clock_tree.tcl builds the trunk and the H-tree to eight taps and adds the tap and clock gate nets to CTS_ARGS,
+# so that the tree builder makes only the local trees. Buffers at most 250 um apart keep edges sharp on long wires.
+# Without a buffer at every branching point, the root of a small local tree drove 16 or 32 buffers, over the fanout limit of 8.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) -balance_levels -repair_clock_nets
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -branching_point_buffers_distance 1 -repair_clock_nets
+export PRE_CTS_TCL = $(FBRX_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FBRX_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.08

@@ -1,5 +1,6 @@
-# The tree builder can leave a subtree root with 16 or 32 loads, while the Liberty fanout limit of 8 holds on clock nets too.
-# Such a buffer gets copies at its own place, and its loads are shared out among them in groups of at most eight by position.
+# The Liberty fanout limit of 8 holds on clock nets too. The trunk and the H-tree keep it by construction, and the tree
+# builder is asked for clusters of eight, but it has left subtree roots with 16 or 32 loads. Such a buffer gets copies at
+# its own place, and its loads are shared out among them in groups of at most eight by position.
 # Copies and their nets get names of their own, because a net named like an instance breaks the Verilog and SPEF views.
 set ::clock_copies 0
 
@@ -50,12 +51,15 @@ proc split_clock_fanout {limit} {
 while {[set copies [split_clock_fanout 8]]} {
     puts "clock fanout: $copies buffer copies"
 }
-global_connect
+puts "clock fanout: $::clock_copies buffer copies in all"
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again from scratch before repair.
 set ::clock_tree_built 1
 sta::clear_sta
 read_sdc $::env(FBRX_SDC)
+set_propagated_clock [all_clocks]
+source [file dirname [info script]]/clock_targets.tcl
+global_connect
 estimate_parasitics -placement
 report_clock_skew -setup -corner slow -digits 3
 
