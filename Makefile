@@ -25,14 +25,16 @@ early: place
 # what CI runs on every landing
 ci: model-check function ci-flow early check-utilization check-scan
 
-# the one level from a clean checkout to GDS, the whole sign-off, the project's own checks and the hand-off views
+# the one level from a clean checkout to GDS, the whole sign-off, the project's own checks, the clock report and the
+# hand-off views with their comparison against flat timing
 # SIGNOFF_RECORD=--record renews runs/signoff.csv, which must then be committed.
 SIGNOFF_RECORD ?=
 signoff: layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory views VIEWS_VARIANT=base || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory views views-compare VIEWS_VARIANT=base || status=1; \
 	exit $$status
 
 # the README's picture, reduced from the flow's
