@@ -11,4 +11,4 @@ eco: final
 	    sh -c '$(ECO_FLOW) CORNERS="slow fast typ" run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	           $(ECO_FLOW) do-6_report do-gds && \
 	           cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc'
-	@grep -E "^(before|after|cells added|port buffers|pins over|endpoints left)" $(FLOW_WORK)/logs/ihp-sg13g2/fbrx/eco/6_eco.log
+	@grep -E "^(before|after|cells added|port buffers|pins over|clock padding|endpoints left)" $(FLOW_WORK)/logs/ihp-sg13g2/fbrx/eco/6_eco.log

@@ -6,6 +6,7 @@ set hold_target 0.03
 set port_buffer sg13g2_buf_1
 set limit_buffer sg13g2_buf_4
 set hold_delay sg13g2_dlygate4sd3_1
+set clock_group_buffer sg13g2_buf_8
 
 # The kit's extraction rules are nominal. Sign-off scales their capacitance by 1.12 at the slow corner and by 0.88
 # at the fast one, and counts 20 ohm a cut on Via1 to Via4, so the session extracts the same way.
@@ -191,6 +192,32 @@ foreach name [over_limit_pins] {
     incr count
 }
 puts "pins over their limits: $count buffers inserted"
+
+# clock pin edges
+# Sign-off holds register clock pins to 150 ps at the typical corner. A padding buffer of flow/clock_targets.tcl in
+# front of a group of ungated registers spread over a leaf gave 188 ps on route-4 with six of them, so a padding
+# buffer with more than four register clock pins is sized up.
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
+}
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match clk_delay_* [$inst getName]] || [[$inst getMaster] getName] eq $clock_group_buffer} {
+        continue
+    }
+    set registers 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[dict exists $register_clock_pins $iterm]} {
+            incr registers
+        }
+    }
+    if {$registers > 4} {
+        replace_cell [$inst getName] $clock_group_buffer
+        incr count
+    }
+}
+puts "clock padding buffers before more than four registers: $count sized up"
 
 # hold
 repair_timing -hold -hold_margin $hold_target -verbose
