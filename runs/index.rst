@@ -169,3 +169,30 @@ Every run that decided something has a record in this folder. Slack is at the sl
      - 0
      - 975,249
      - Sign-off of route-3
+   * - route-4 at global route
+     - global route
+     - +0.199
+     - 0
+     - +0.004
+     - 0
+     -
+     -
+     - Clock distribution by trunk, H-tree and insertion targets
+   * - route-4, whole sign-off
+     - GDS
+     - +0.013
+     - 0
+     - -0.009
+     - 0
+     - 0
+     - 1,010,523
+     - Clock distribution by trunk, H-tree and insertion targets
+   * - route-4 after make eco, partial sign-off
+     - GDS
+     - +0.022
+     - 0
+     - +0.026
+     - 0
+     -
+     -
+     - Clock distribution by trunk, H-tree and insertion targets

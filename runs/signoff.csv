@@ -1,16 +1,16 @@
 name,figure,value
 fbrx,bench_mixed_cycles,23361
 fbrx,bench_symbol_cycles,20951
-fbrx,cell_area_um2,975249
+fbrx,cell_area_um2,1.01052e+06
 fbrx,core_area_um2,3.4247e+06
 fbrx,die_area_um2,3.60051e+06
 fbrx,excepted_endpoints,358
 fbrx,exceptions,14
-fbrx,hold_slack_ns,0.018563
+fbrx,hold_slack_ns,-0.008907
 fbrx,max_delays_ns,9.708
 fbrx,period_ns,9.708
-fbrx,power_mw,48.4868
-fbrx,setup_slack_ns,0.804471
-fbrx,synth_cells,50748
-fbrx,timed_endpoints,38551
-fbrx,wire_length_um,2.77472e+06
+fbrx,power_mw,52.383
+fbrx,setup_slack_ns,0.013075
+fbrx,synth_cells,50936
+fbrx,timed_endpoints,38547
+fbrx,wire_length_um,2.84574e+06

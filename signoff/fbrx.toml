@@ -65,7 +65,6 @@ scheme = "qualified"
 from = ["u_regs.cross_status", "u_regs.cross_rdata"]
 reason = "held response words, stable while the acknowledge is high and captured by the ring side on the synchronized acknowledge"
 
-# A register without a name of its own (u_ring._691_) holds part of the NODE_STATUS address compare of the incoming byte.
 [[allow]]
 what = "unread_input"
 names = ["s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
