@@ -4,19 +4,7 @@
 # gate, and in front of each early group of registers without a gate, bring every branch to the latest one.
 set ::clock_padding 0
 
-proc latest_arrival {pin clock} {
-    set arrival ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
-            set time [expr {[$path arrival] * 1e9}]
-            set arrival [expr {$arrival eq "" ? $time : max($arrival, $time)}]
-        }
-    }
-    $paths finish
-    return $arrival
-}
+source [file dirname [info script]]/clock_arrival.tcl
 
 proc is_clock_gate {inst} {
     return [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
@@ -61,7 +49,7 @@ proc branches {clock} {
         if {[[$inst getMaster] isBlock]} {
             continue
         }
-        set arrival [latest_arrival $pin $clock]
+        set arrival [clock_arrival $pin $clock]
         if {$arrival eq ""} {
             error "clock targets: [get_full_name $pin] has no arrival of $clock"
         }

@@ -18,7 +18,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sum flow/config.mk $(SDC_FILES) flow/outline.
                    flow/fastroute.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk $(SDC_FILES) flow/pins_free.tcl flow/pins.tcl flow/after_global_place.tcl \
                flow/reset_place.tcl flow/scan_stitch.tcl flow/pin_buffers.tcl flow/supplies.tcl
-CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk $(SDC_FILES) flow/clock_tree.tcl flow/cts.tcl flow/clock_targets.tcl
+CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk $(SDC_FILES) flow/clock_tree.tcl flow/cts.tcl flow/clock_targets.tcl flow/clock_arrival.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/route_ready.tcl flow/supplies.tcl
 FINAL_INPUTS = $(STAMPS)/route.sum flow/config.mk
 

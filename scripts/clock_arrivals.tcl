@@ -1,4 +1,5 @@
 set repository [file normalize [file dirname [info script]]/..]
+source $repository/flow/clock_arrival.tcl
 
 proc cannot_run {check limit message} {
     puts "$check: $message"
@@ -44,21 +45,6 @@ proc largest_clock_fanout {port} {
         set largest [expr {max($largest, $loads)}]
     }
     return $largest
-}
-
-# latest rising arrival of a clock at a pin, in ns
-proc clock_arrival {pin clock} {
-    set arrival ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
-            set time [expr {[$path arrival] * 1e9}]
-            set arrival [expr {$arrival eq "" ? $time : max($arrival, $time)}]
-        }
-    }
-    $paths finish
-    return $arrival
 }
 
 proc load_design {check limit} {

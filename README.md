@@ -97,6 +97,7 @@ make views writes them into build/views (Integration notes, Hand-off views):
 - The insertion delay rose from 2.74 to 3.93 ns (mean at the slow corner), and setup slack fell from +0.804 to +0.013 ns. The worst path ends at the enable of a clock gate, whose clock arrives 1.1 ns before that of the register launching the enable.
 - The clock targets added 795 padding cells, and the clock network has 3,626 cells on clk against 2,349 on route-3.
 - In the rtl check, 460 of 21,472 compare points (448 multiplier product bits and 12 bits behind them) rest on random cycles rather than a proof, because the solver does not settle the Booth multipliers within its limits.
+- After route-4, the procedure that reads clock arrivals moved into flow/clock_arrival.tcl, which the clock targets and the own checks share. It is an input of the clock tree stage, so the next make signoff redoes the layout from that stage.
 - Release 1.0 has not been made: it needs a whole sign-off at SIGNOFF PASS, a run whose record check compares with runs/signoff.csv, and `signoff run --release`.
 - IR drop is computed with each supply held ideal along its 50 TopMetal1 straps, the sign-off command's default for a block. A run with feeds only where the chip's TopMetal2 grid crosses the straps has not been made. DRC density was not checked by the command.
 - Four mutants survive. The verification plan gives for each why no port-visible behaviour that the specification defines can show it.
