@@ -136,4 +136,4 @@ A partial sign-off run on the ECO result (signoff run --only slack,clocks,electr
 
 The ECO mends both misses, and clock pin slew passes on its result, but its incremental routing left clknet_trunk, the net from the trunk's last buffer to the two halves of the H-tree, open, with a Metal5 minimum-area fault beside it. That net carries a non-default rule, and the ECO neither changed its pins nor moved its cells, so it was not meant to be rerouted; the cause has not been analyzed. The ECO was run in a work folder of its own, beside the signed layout. drc, lvs and a whole sign-off run on an ECO result have not been made.
 
-The run took 1 h 35 min on 14 jobs (drc 94 min, lvs 34 min, rtl 36 min). Power is 52.4 mW at the typical corner in the workload, 23.7 mW of it in the clock network; IR drop 1.74 mV (0.14%); 0 DRC violations, density not checked; LVS clean with the SRAMs as black boxes; cell area 1,010,523 um2 with 60,318 placed cells. The own checks on route-4: scan shift 6,515 of 6,515 flip-flops, reset X clean, core skew 0.593 ns, SRAM clock lag 0.019 ns, gating share 98.6%, utilization 52.94%, all passing.
+The run took 1 h 35 min on 14 jobs (drc 94 min, lvs 34 min, rtl 36 min). Power is 52.4 mW at the typical corner in the workload, 23.7 mW of it in the clock network; IR drop 1.74 mV (0.14%); 0 DRC violations, density not checked; LVS clean with the SRAMs as black boxes; cell area 1,010,523 um2 with 60,318 placed cells. The own checks on route-4: scan shift 6,515 of 6,515 flip-flops, reset X clean, core skew 0.593 ns, SRAM clock lag 0.019 ns, gating share 98.6%, utilization 52.94%, all passing. make signoff then wrote the clock report and the hand-off views of route-4: the view check passed, and the timing models of every corner and mode were within 0.010 ns of flat timing at every port (make views-compare). make signoff ended with a non-zero status, because the sign-off command failed.
