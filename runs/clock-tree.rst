@@ -38,7 +38,7 @@ Tool lines
 Route-4
 -------
 
-Route-4 was built with NUM_CORES = 8 from the flow of commit aafa6e0. make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14, run from a clean checkout of commit 861b5f7, whose changes since touch no input of a flow stage, kept every stage by its content stamp and ran the sign-off, which wrote runs/signoff.csv. Global placement is unchanged in method, so the tree is judged against route-3 at the same stages. The figures of the tree come from make clock-report on the routed database with the flow's SPEF, read at each corner with the 5% derates of the constraints.
+Route-4 was built with NUM_CORES = 8 from the flow of commit a3283b8. make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14, run from a clean checkout of commit 861b5f7, whose changes since touch no input of a flow stage, kept every stage by its content stamp and ran the sign-off, which wrote runs/signoff.csv. Global placement is unchanged in method, so the tree is judged against route-3 at the same stages. The figures of the tree come from make clock-report on the routed database with the flow's SPEF, read at each corner with the 5% derates of the constraints.
 
 .. list-table::
    :header-rows: 1
