@@ -25,18 +25,20 @@ early: place
 # what CI runs on every landing
 ci: model-check function ci-flow early check-utilization check-scan
 
-# the one level from a clean checkout to GDS, the whole sign-off, the project's own checks, the clock report and the
-# hand-off views with their comparison against flat timing
-# SIGNOFF_RECORD=--record renews runs/signoff.csv, which must then be committed.
+# the one level from a clean checkout to GDS, the scripted ECO, the whole sign-off of its result, the project's own
+# checks, the clock report and the hand-off views with their comparison against flat timing
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, which must then be committed. SIGNOFF_RELEASE=--release holds the
+# run to the release bars as well, with the record check comparing against runs/signoff.csv.
 SIGNOFF_RECORD ?=
-signoff: layout
+SIGNOFF_RELEASE ?=
+signoff: eco
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory views views-compare VIEWS_VARIANT=base || status=1; \
+	$(MAKE) --no-print-directory views views-compare VIEWS_VARIANT=eco || status=1; \
 	exit $$status
 
-# the README's picture, reduced from the flow's
-picture: layout
+# the README's picture, reduced from the one of the signed-off database
+picture: eco
 	convert $(FLOW_WORK)/pictures/fbrx_routed.png -resize 960x -colors 64 -strip doc/layout.png

@@ -270,14 +270,14 @@ The reference model is model/fbrx_model.py, a bit-exact Python model of the bloc
 Hand-off views
 --------------
 
-make views writes the hand-off views of a routed layout, and make signoff makes them of the signed-off one. VIEWS_VARIANT names the flow variant whose routed database is read (eco by default, base for make signoff), VIEWS the folder that the views go to (build/views by default) and FLOW_WORK the flow's work folder. The views of the signed-off layout and their checks are made with:
+make views writes the hand-off views of a routed layout, and make signoff makes them of the signed-off one, which is the result of the scripted ECO (flow variant eco). VIEWS_VARIANT names the flow variant whose routed database is read (eco by default), VIEWS the folder that the views go to (build/views by default) and FLOW_WORK the flow's work folder. The views of the signed-off layout and their checks are made with:
 
 ::
 
-    make views VIEWS_VARIANT=base
-    make views-check-fails VIEWS_VARIANT=base
-    make views-compare VIEWS_VARIANT=base
-    make views-compare-fails VIEWS_VARIANT=base
+    make views
+    make views-check-fails
+    make views-compare
+    make views-compare-fails
 
 The views themselves are never committed.
 

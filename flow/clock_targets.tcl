@@ -77,6 +77,16 @@ proc branches {clock} {
     return $branches
 }
 
+# A buffer in front of a group of registers drives them all over a leaf. On route-4 an sg13g2_buf_2 before six
+# registers gave 188 ps edges at the typical corner against sign-off's 150 ps, so a group of more than two registers
+# gets sg13g2_buf_4 and one of more than four sg13g2_buf_8. A clock gate has one clock pin and keeps the cell asked for.
+proc branch_master {master names} {
+    if {$master ne "sg13g2_buf_2" || [llength $names] <= 2} {
+        return $master
+    }
+    return [expr {[llength $names] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+}
+
 # The target is the latest branch before padding. A branch first gets one cell if it is early by more than the longest
 # delay that the cell can have, and later rounds count in the delay that the branch gained from it. What is left below
 # that delay is taken up by the next, shorter cell. A cell before a group of registers drives more than one before a
@@ -87,7 +97,7 @@ proc pad_branches {clock master tolerance gate_step group_step least_step} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set steps {}
     set added {}
-    for {set round 1} {$round <= 8} {incr round} {
+    for {set round 1} {$round <= 12} {incr round} {
         set branches [branches $clock]
         set order [lsort -real -index 1 [lmap {key branch} $branches { list $key [lindex $branch 0] }]]
         if {$round == 1} {
@@ -109,7 +119,13 @@ proc pad_branches {clock master tolerance gate_step group_step least_step} {
                 continue
             }
             if {[dict exists $steps $key]} {
-                set count [expr {min(4, int(floor($early / [dict get $steps $key])))}]
+                # A measured step can grow on the next cells, so a cell goes in only where the branch stays early by
+                # at least a third of a step, or where it is early by more than two thirds of a step and gets no other.
+                set step [dict get $steps $key]
+                set count [expr {min(4, int(floor($early / $step - 1.0 / 3)))}]
+                if {$count == 0 && $early > 2.0 * $step / 3} {
+                    set count 1
+                }
             } else {
                 set count [expr {$early > $first_step ? 1 : 0}]
             }
@@ -135,6 +151,7 @@ proc pad_branches {clock master tolerance gate_step group_step least_step} {
             }
             set x [expr {$x / [llength $names]}]
             set y [expr {$y / [llength $names]}]
+            set cell_master [branch_master $master $names]
             for {set cell 0} {$cell < $count} {incr cell} {
                 # one name at a time, since a list of names with escaped brackets matches nothing
                 set pins [lmap name $names { get_pins -quiet $name }]
@@ -142,7 +159,7 @@ proc pad_branches {clock master tolerance gate_step group_step least_step} {
                     error "clock targets: no timing pins for $names"
                 }
                 set index [incr ::clock_padding]
-                insert_buffer -buffer_cell $master -load_pins $pins \
+                insert_buffer -buffer_cell $cell_master -load_pins $pins \
                     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                     -buffer_name clk_delay_$index -net_name clknet_delay_$index
             }

@@ -7,66 +7,20 @@ set port_buffer sg13g2_buf_1
 set limit_buffer sg13g2_buf_4
 set hold_delay sg13g2_dlygate4sd3_1
 set clock_group_buffer sg13g2_buf_8
+set setup_target 0.03
+set setup_slew 0.3
 
-# The kit's extraction rules are nominal. Sign-off scales their capacitance by 1.12 at the slow corner and by 0.88
-# at the fast one, and counts 20 ohm a cut on Via1 to Via4, so the session extracts the same way.
-set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
-set cut_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-define_process_corner -ext_model_index 0 X
-
-# Extraction rebuilds every wire and drops the router's patches and rule marks on the way. Each wire is kept as the
-# net's global wire meanwhile and copied back afterwards.
-proc read_parasitics {stem} {
-    set block [ord::get_db_block]
-    set routed {}
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            [odb::dbWire_create $net 1] append [$net getWire]
-            lappend routed $net
-        }
-    }
-    set held {}
-    foreach {layer ohms} $::cut_ohms {
-        set cut [[ord::get_db_tech] findLayer $layer]
-        dict set held $layer [$cut getResistance]
-        $cut setResistance $ohms
-    }
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(OBJECTS_DIR)/$stem.spef
-    write_spef $spef
-    dict for {layer ohms} $held {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    foreach net $routed {
-        set kept [$net getGlobalWire]
-        odb::dbWire_destroy [$net getWire]
-        [odb::dbWire_create $net] append $kept
-        odb::dbWire_destroy $kept
-    }
-
-    set file [open $spef]
-    set text [read $file]
-    close $file
-    foreach corner $::env(CORNERS) {
-        set file [open $::env(OBJECTS_DIR)/${stem}_$corner.spef w]
-        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_scale $corner] PF"]
-        close $file
-    }
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(OBJECTS_DIR)/${stem}_$corner.spef
-    }
-}
+source [file dirname [info script]]/eco_parasitics.tcl
 
 # Port budgets count from the mean clock arrival, so the SDC is read after the parasitics and they are read again
 # after it. With FBRX_SCAN_FREE set, scan_en and test_mode are free and the shift paths are repaired too.
+# The parasitics of the routed database come from flow/eco_extract.tcl, run in a session of its own.
 proc read_constraints {stem} {
     set ::clock_tree_built 1
     sta::clear_sta
     read_parasitics $stem
     read_sdc $::env(FBRX_SDC)
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(OBJECTS_DIR)/${stem}_$corner.spef
-    }
+    read_parasitics $stem
 }
 
 # A port's net may meet only buffers, inverters and antenna diodes.
@@ -130,6 +84,7 @@ proc report_figures {label} {
 read_constraints eco_before
 report_figures before
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
 
 # The placement before the edits tells which cells and nets they touch.
 set cells_before [standard_cells]
@@ -147,6 +102,62 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 # The resizer legalizes each inserted buffer, and the placer's grid exists only once it has run.
 check_placement
+
+# setup
+# The flow repairs setup on estimated wires, which on route-5 read 0.45 ns better than the extraction on a few clock gate
+# enables in the intake, behind weak cells with slow edges. Timed on the extraction read above, each cell on a path
+# under the target whose output edge is slower than setup_slew goes one drive strength up, where the library has one,
+# and the paths are timed again. Registers, latches, clock gates and delay cells keep their size. Sizing leaves every
+# net as it is, so the extracted wires still hold for the next round.
+proc next_drive {master} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> function drive]
+            || [regexp {^sg13g2_(s?df|dl|s?lgcp|antenna|fill|decap|tie)} $master]} {
+        return ""
+    }
+    foreach larger {2 4 8 16} {
+        set name ${function}_$larger
+        if {$larger <= $drive || [[ord::get_db] findMaster $name] eq "NULL"} {
+            continue
+        }
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                return ""
+            }
+        }
+        return $name
+    }
+    return ""
+}
+
+set count 0
+for {set round 1} {$round <= 6} {incr round} {
+    set sized {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_target -group_path_count 200 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[dict exists $sized $inst] || [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] <= $setup_slew} {
+                continue
+            }
+            set larger [next_drive [[$inst getMaster] getName]]
+            if {$larger ne ""} {
+                dict set sized $inst $larger
+            }
+        }
+    }
+    if {![dict size $sized]} {
+        break
+    }
+    dict for {inst larger} $sized {
+        replace_cell [$inst getName] $larger
+        incr count
+    }
+    puts [format "setup round %d: %d cells sized up, slow setup WNS %.3f ns" $round [dict size $sized] [worst_slack -max -corner slow]]
+}
+puts "cells on setup paths sized up: $count"
 
 # port buffers
 set dbu [$block getDbUnitsPerMicron]
@@ -281,8 +292,19 @@ global_connect
 global_route -end_incremental
 
 # detailed routing
-# The router first flags about 600 places where untouched clock wires miss their non-default spacing, which it and
-# sign-off passed before, and clears them in its fourth pass. Each antenna round costs the same again.
+# The router flags several hundred places where untouched clock wires miss the spacing of their non-default rule, which
+# the kit's rules and sign-off do not ask for, and rips those wires up and routes them again. On route-4 that left
+# clknet_trunk, between the trunk and the H-tree, open. Untouched nets with a non-default rule therefore lose the rule
+# while the router runs and get it back afterwards. Their wires keep their width, which each segment carries.
+set rule_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $changed $net]} {
+        lappend rule_nets $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
+puts "nets whose non-default rule is set aside while routing: [expr {[llength $rule_nets] / 2}]"
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[dict size $changed]} {
     detailed_route {*}$route_arguments
@@ -294,6 +316,9 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     check_placement
     global_connect
     detailed_route {*}$route_arguments
+}
+foreach {net rule} $rule_nets {
+    $net setNonDefaultRule $rule
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
@@ -307,6 +332,7 @@ file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_1
 # figures after
 # The SDC's port delays follow the built tree by their reference pins, and the signoff helper refuses to set them twice
 # in one session, so only the parasitics are read again.
+extract_corners eco_after
 read_parasitics eco_after
 report_figures after
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 -format end

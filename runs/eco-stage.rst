@@ -1,9 +1,9 @@
 ECO stage
 =========
 
-make eco (flow/eco.tcl) edits the routed database of the base flow into variant eco. It extracts parasitics inside its session as the sign-off command does (the kit's rules, capacitance times 1.12 at the slow corner and 0.88 at the fast one, 20 ohm a cut on Via1 to Via4), so that its own figures before an edit equal sign-off's. It then finds its targets by query: ports whose net meets anything but a buffer, inverter or antenna diode, pins over their slew or capacitance limit, and hold endpoints under 0.03 ns at the fast corner. Unchanged cells stay locked through legalization, only nets whose pins changed are rerouted, and fill and supplies are restored before the stock final steps write the GDS. With nothing to fix it changes nothing and skips routing.
+make eco (flow/eco.tcl) edits the routed database of the base flow into variant eco, and make signoff signs off its result. A session of its own (flow/eco_extract.tcl) first extracts the routed database as the sign-off command does (the kit's rules, capacitance times 1.12 at the slow corner and 0.88 at the fast one, 20 ohm a cut on Via1 to Via4), so that the ECO's figures before an edit equal sign-off's. The ECO then finds its targets by query: cells with slow edges on setup paths under 0.03 ns at the slow corner, ports whose net meets anything but a buffer, inverter or antenna diode, pins over their slew or capacitance limit, padding buffers before more than four register clock pins, and hold endpoints under 0.03 ns at the fast corner. Unchanged cells stay locked through legalization, only nets whose pins changed or whose cells moved are rerouted, and fill and supplies are restored before the stock final steps write the GDS. With nothing to fix it changes nothing and skips routing.
 
-Three points came up while it was written. Extraction in the session drops every router patch from the wires (97,808 on route-1), so each wire is kept aside and copied back. insert_buffer crashed unless check_placement had run first in the session. repair_design judged SRAM data nets by a path much shorter than the routed wire and left six of them over 64 fF, so a buffer is put at each pin still over its limit.
+Three points came up while it was written. Extraction in the session drops every router patch from the wires (97,808 on route-1), so each wire was kept aside and copied back; since route-4 the routed database is extracted in a session that writes nothing (below). insert_buffer crashed unless check_placement had run first in the session. repair_design judged SRAM data nets by a path much shorter than the routed wire and left six of them over 64 fF, so a buffer is put at each pin still over its limit.
 
 On route-1
 ----------
@@ -65,3 +65,34 @@ The corrected stage was run on route-2 (make -o final eco with the work folder o
      -
 
 The session's figures equal sign-off's to the picosecond. slack, electrical, clocks, parasitics, routing and antenna passed on the result; drc and lvs were not run on it.
+
+On route-4
+----------
+
+The ECO on route-4 (Clock distribution by trunk, H-tree and insertion targets) left clknet_trunk, the net from the trunk's last buffer to the two halves of the H-tree, open, with a Metal5 minimum-area fault beside it. The ECO had not changed that net. Two changes were each tried on route-4 in a work folder of its own, with 4 threads:
+
+- The routed database is extracted in a session that writes nothing (flow/eco_extract.tcl, with the extraction in flow/eco_parasitics.tcl), and the ECO's session reads the result. The figures before the edits were the same to the picosecond, but the open and the fault came back: the extraction was not the cause.
+- The router, asked to route the ECO's 29 nets, flagged the untouched trunk, H-tree and local clock wires against the spacing of their non-default rule (219 violations at 30% of its first pass, about 1,000 in the next ones), ripped them up and routed them again, and the new wire of clknet_trunk was open. The 479 nets with a non-default rule that the ECO does not change now lose the rule while the router runs and get it back afterwards; their wires keep the width that each segment carries. The router's first pass then found 11 violations, all at the ECO's own nets, and ended with none.
+
+With both, the ECO on route-4 gave:
+
+::
+
+    before slow: setup WNS 0.013 ns, hold WNS 0.030 ns, hold TNS 0.000 ns
+    before fast: setup WNS 2.830 ns, hold WNS -0.009 ns, hold TNS -0.010 ns
+    clock padding buffers before more than four registers: 2 sized up
+    nets whose non-default rule is set aside while routing: 479
+    after slow: setup WNS 0.016 ns, hold WNS 0.030 ns, hold TNS 0.000 ns
+    after fast: setup WNS 2.830 ns, hold WNS 0.029 ns, hold TNS 0.000 ns
+    after typ: setup WNS 2.171 ns, hold WNS 0.049 ns, hold TNS 0.000 ns
+    cells added: 17
+
+and signoff run --only routing,parasitics,antenna on its result:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 83 s
+    PASS  parasitics   3 of 3 items passed, 375 s
+    PASS  routing      6 of 6 items passed, 478 s
+
+That run's session stopped after its closing figures, because flow/eco.tcl was edited while it ran and the interpreter reads the script as it goes; the database had been written before, and the stock final steps were run on it by hand. The ECO of route-5 ran on an unchanged script.
