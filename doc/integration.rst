@@ -3,7 +3,7 @@ Integration notes
 
 The chip has two fbrx slices, one for each sector. Each slice takes the samples of its sector's 24 streams from the down-converter on its north edge and sends subcarrier results to the equalizer and turbo decoder on its south edge. Both slices sit on the configuration ring, which enters and leaves on the west edge, and clock and test enter on the east edge. A slice is one flat IHP SG13G2 block of 3,794.88 x 948.78 um with six SRAMs. Its signals are routed on Metal1 to Metal5, its supply straps are on TopMetal1, and TopMetal2 over the block belongs to the chip.
 
-Figures marked route-3 were measured on the routed database of run route-3, the signed-off layout (Sign-off of route-3). They must be measured again on any later layout.
+Figures marked route-5 were measured on the signed-off layout of release 1.0: the routed database of run route-5 after the scripted ECO (Sign-off of route-5, Release 1.0). They must be measured again on any later layout.
 
 Stream numbering
 ----------------
@@ -44,7 +44,7 @@ Results before the applied symbol, and the estimates of a burst that a reset cut
 Pins
 ----
 
-Positions are pin centres in um from the lower left corner of the block, along the edge named. Pins on Metal2 are 0.20 um wide and 0.72 um deep, and pins on Metal3 are 0.72 um deep and 0.20 um wide. The positions are those of route-3, and the pin placement script sets their order and side.
+Positions are pin centres in um from the lower left corner of the block, along the edge named. Pins on Metal2 are 0.20 um wide and 0.72 um deep, and pins on Metal3 are 0.72 um deep and 0.20 um wide. The positions are those of route-5, and the pin placement script sets their order and side.
 
 .. list-table::
    :header-rows: 1
@@ -56,11 +56,11 @@ Positions are pin centres in um from the lower left corner of the block, along t
    * - north (y = 948.78)
      - s_axis_tuser[5:0]
      - Metal2
-     - x 1,689.12 to 1,838.88
+     - x 1,875.36 to 1,946.40
    * - north
      - s_axis_tready, s_axis_tvalid
      - Metal2
-     - x 1,816.80 and 1,817.76
+     - x 1,933.92 and 1,934.88
    * - north
      - s_axis_tdata[31:0]
      - Metal2
@@ -68,15 +68,15 @@ Positions are pin centres in um from the lower left corner of the block, along t
    * - south (y = 0)
      - m_axis_tready, m_axis_tvalid
      - Metal2
-     - x 740.64 and 741.60
+     - x 762.72 and 763.68
    * - south
      - m_axis_tdata[63:0]
      - Metal2
-     - x 747.36 to 1,014.24
+     - x 756.96 to 1,012.32
    * - south
      - m_axis_tuser[7:0], m_axis_tlast
      - Metal2
-     - x 793.44 to 913.44
+     - x 807.84 to 943.20
    * - west (x = 0)
      - ring_clk
      - Metal3
@@ -100,7 +100,7 @@ Positions are pin centres in um from the lower left corner of the block, along t
    * - east
      - rst_n
      - Metal3
-     - y 902.58
+     - y 882.42
 
 Port timing
 -----------
@@ -160,7 +160,7 @@ Clocks
 
 clk enters on the east edge and drives a trunk along the logic band above the banks. ring_clk enters on the west edge beside the ring ports. The two clocks are asynchronous. Every path between them ends on the first stage of a two-flop synchronizer or starts at a held register that is stable while its handshake is synchronized, so the chip may run them from unrelated sources and must time them as asynchronous clock groups. In the func mode clk has a period of 9.708 ns (103 MHz) and ring_clk one of 40 ns. In the shift mode both run at 40 ns (25 MHz).
 
-Insertion delays below are measured from the clock pin to the clock pins of the registers, with the hand-off parasitics and without on-chip variation, on route-3. The spread is the latest arrival less the earliest. The timing models carry the same extremes as their min_clock_tree_path and max_clock_tree_path arcs, which a chip's clock tree can balance against.
+Insertion delays below are measured from the clock pin to the clock pins of the registers by make clock-report on route-5, with the flow's parasitics and the 5% late derate of the constraints on every arrival. The spread is the latest arrival less the earliest. The timing models carry nominal extremes, without derate, as their min_clock_tree_path and max_clock_tree_path arcs (clk: 3.456 to 4.020 ns slow, 2.202 to 2.535 ns typical, 1.505 to 1.725 ns fast), which a chip's clock tree can balance against.
 
 .. list-table::
    :header-rows: 1
@@ -169,28 +169,28 @@ Insertion delays below are measured from the clock pin to the clock pins of the 
      - clk, 6,425 flip-flops
      - clk spread
      - clk, 6 SRAMs
-     - ring_clk, 91 flip-flops
+     - ring_clk, 90 flip-flops
      - ring_clk spread
    * - slow
-     - 2.023 to 2.642 ns, mean 2.425
-     - 0.619 ns
-     - 2.019 to 2.380 ns
-     - 0.713 to 0.816 ns
-     - 0.103 ns
+     - 3.703 to 4.275 ns, mean 3.979
+     - 0.572 ns
+     - 3.774 to 4.082 ns
+     - 1.453 to 1.571 ns
+     - 0.118 ns
    * - typical
-     - 1.329 to 1.719 ns, mean 1.587
-     - 0.390 ns
-     - 1.313 to 1.556 ns
-     - 0.467 to 0.549 ns
-     - 0.082 ns
+     - 2.395 to 2.746 ns, mean 2.568
+     - 0.350 ns
+     - 2.442 to 2.620 ns
+     - 0.926 to 1.004 ns
+     - 0.078 ns
    * - fast
-     - 0.928 to 1.205 ns, mean 1.114
-     - 0.277 ns
-     - 0.909 to 1.090 ns
-     - 0.333 to 0.387 ns
+     - 1.668 to 1.896 ns, mean 1.786
+     - 0.228 ns
+     - 1.704 to 1.823 ns
+     - 0.642 to 0.696 ns
      - 0.054 ns
 
-The block's target for the clk spread is 0.6 ns (Requirements, Targets), which route-3 misses by 0.019 ns at the slow corner. Port timing is unaffected, because the port budgets count from the mean arrival and the models carry each port's own registers.
+The block's target for the clk spread is 0.6 ns (Requirements, Targets), which route-5 meets at every corner; the sign-off command's own figure at the slow corner is 0.565 ns. Port timing does not depend on the spread, because the port budgets count from the mean arrival and the models carry each port's own registers.
 
 Power
 -----
@@ -211,24 +211,24 @@ The block's supply pins are TopMetal1 straps that run north to south over the fu
    * - first VDD strap, centre
      - x = 69.16 um, 37.8 um east of each VSS strap
    * - straps of each net
-     - 50 (route-3), the last VDD strap centred at x = 3,773.56 um
+     - 50 (route-5), the last VDD strap centred at x = 3,773.56 um
    * - nominal supply
      - 1.2 V
 
-The static drop limit of 3% on each rail is shared between the block and the chip, because their drops add. The sign-off command computes the block's own drop with every strap fed as an ideal source. The rest of the 36 mV (3% of 1.2 V) is the budget of the chip's grid, bumps and package, measured at the straps. The block drew 48.5 mW at the typical corner in the workload run on route-3.
+The static drop limit of 3% on each rail is shared between the block and the chip, because their drops add. The sign-off command computes the block's own drop with every strap fed as an ideal source. The rest of the 36 mV (3% of 1.2 V) is the budget of the chip's grid, bumps and package, measured at the straps. The block drew 53.2 mW at the typical corner in the workload run on route-5.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's drop (route-3)
+     - block's drop (route-5)
      - left to the chip
    * - VDD
-     - 1.50 mV (0.12%)
-     - 34.5 mV (2.88%)
+     - 1.80 mV (0.15%)
+     - 34.2 mV (2.85%)
    * - VSS
-     - 1.00 mV (0.08%)
-     - 35.0 mV (2.92%)
+     - 1.34 mV (0.11%)
+     - 34.7 mV (2.89%)
 
 Scan
 ----
@@ -241,26 +241,26 @@ Every flip-flop of the block is on one of eight scan chains. Chain k runs from s
    * - chains
      - ports
      - clock
-     - flip-flops (route-3)
+     - flip-flops (route-5)
    * - 0 to 6
      - scan_in[6:0], scan_out[6:0]
      - clk
-     - 913 to 923 each
+     - 917 to 918 each
    * - 7
      - scan_in[7], scan_out[7]
      - ring_clk
-     - 91
+     - 90
    * - all
      -
      -
-     - 6,516
+     - 6,515
 
 For shifting, scan_en and test_mode are held at 1 and both clocks run at up to 25 MHz. scan_in is taken and scan_out changes on the rising edge of the chain's clock, with the budgets given under Port timing. A chain holds while only the other clock runs, so the clk and ring_clk chains can be shifted together or apart. test_mode holds every clock gate open and lets rst_n and ring_rst_n act on the flip-flops directly, past the reset synchronizers, so both resets must be held high while shifting. scan_en and test_mode are constants in both modes that the block is timed in, and the flow closed them to one clk cycle (9.708 ns) from the port. In functional operation both must be held low. Capture at speed is not among the block's timed modes. make check-scan flushes a pattern through every chain of the final netlist.
 
 Fill and density
 ----------------
 
-The block's rows are filled with sg13g2_fill_1 to sg13g2_fill_8 cells (117,656 on route-3) and hold no decap cells. The block has no Activ, GatPoly or metal fill shapes, and the sign-off DRC did not check density. The chip's fill must therefore cover the block's area on the merged layout, on every layer that the kit's rules hold to a density, and the chip's density check is the first that includes the block. The abstract blocks Metal1 to TopMetal1 over the whole block, so a fill step that reads only the abstract leaves the block empty. Fill must be placed from the block's layout, at the kit's spacing from its shapes.
+The block's rows are filled with sg13g2_fill_1 to sg13g2_fill_8 cells (114,554 on route-5) and hold no decap cells. The block has no Activ, GatPoly or metal fill shapes, and the sign-off DRC did not check density. The chip's fill must therefore cover the block's area on the merged layout, on every layer that the kit's rules hold to a density, and the chip's density check is the first that includes the block. The abstract blocks Metal1 to TopMetal1 over the whole block, so a fill step that reads only the abstract leaves the block empty. Fill must be placed from the block's layout, at the kit's spacing from its shapes.
 
 Model
 -----
@@ -317,14 +317,14 @@ make views-compare times every port of the block twice in OpenSTA, at each corne
      - ports compared
      - inputs, largest difference
      - outputs, largest difference
-   * - slow, typical, fast, func (route-3)
+   * - slow, typical, fast, func (route-5)
      - 145
      - 0.000 ns
-     - 0.006 ns (ring_out_data[7])
-   * - slow, typical, fast, shift (route-3)
+     - 0.006 ns (ring_out_data[0] slow and fast, ring_out_data[2] typical)
+   * - slow, typical, fast, shift (route-5)
      - 147
      - 0.000 ns
-     - 0.006 ns (ring_out_data[7])
+     - 0.006 ns (ring_out_data[0] slow and fast, ring_out_data[2] typical)
 
 Each model is written in an openroad session with only its corner loaded. With several corners loaded, the fast model took the slow corner's clock-to-output, which hides hold misses at the chip.
 
@@ -336,29 +336,29 @@ There is one model for each corner and mode, because write_timing_model times on
 Antenna figures
 ~~~~~~~~~~~~~~~
 
-Each signal pin of the abstract carries the antenna figures of what its net reaches inside the block, summed over the cells on the port's net from the cell LEF that the flow uses. ANTENNAGATEAREA is the gate area of the cell inputs on the net (the buffer or hold cell beside each input port). ANTENNADIFFAREA is the diffusion area of the driving cell's output on each output, and of the antenna diode that the flow put on each of the ten ring inputs (ring_in_data, ring_in_frame and ring_rst_n). ANTENNAPARTIALMETALAREA gives the metal of the net's wire and pin shapes inside the block for each layer, where overlapping wire segments count twice, which errs on the safe side. Cut areas are left out. The four unread sample bits (s_axis_tdata[15:14] and s_axis_tdata[31:30]) reach no gate and have no gate area.
+Each signal pin of the abstract carries the antenna figures of what its net reaches inside the block, summed over the cells on the port's net from the cell LEF that the flow uses. ANTENNAGATEAREA is the gate area of the cell inputs on the net (the buffer or hold cell beside each input port). ANTENNADIFFAREA is the diffusion area of the driving cell's output on each output, and of the antenna diode that the flow put on eleven inputs (ring_in_data, ring_in_frame, ring_rst_n and, on route-5, scan_en). ANTENNAPARTIALMETALAREA gives the metal of the net's wire and pin shapes inside the block for each layer, where overlapping wire segments count twice, which errs on the safe side. Cut areas are left out. The four unread sample bits (s_axis_tdata[15:14] and s_axis_tdata[31:30]) reach no gate and have no gate area.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (route-3)
+   * - figure (route-5)
      - pins
      - range
    * - ANTENNAGATEAREA
      - 59 inputs
-     - 0.1092 to 2.9016 um2
+     - 0.1092 to 1.4508 um2
    * - ANTENNADIFFAREA
      - 92 outputs
      - 0.7086 to 1.4136 um2
    * - ANTENNADIFFAREA
-     - 10 ring inputs with a diode
+     - 11 inputs with a diode
      - 2.0154 um2
    * - ANTENNAPARTIALMETALAREA
      - 63 inputs
-     - 0.144 to 263.756 um2
+     - 0.144 to 263.996 um2
    * - ANTENNAPARTIALMETALAREA
      - 92 outputs
-     - 4.004 to 241.716 um2
+     - 4.004 to 248.052 um2
 
 Names in the netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -126,7 +126,7 @@ Core skew is at most 0.6 ns, because the lanes run in lockstep over the full len
 - An H-tree of equal branches feeds eight taps, evenly spaced between the 1st and 99th percentile of the register positions along the block. Every tap is reached through the same number of buffers and the same wire length, and the trunk and H-tree nets have double width and spacing on Metal4 and Metal5.
 - Each clock gate is placed at the centroid of its registers and connected to the tap of its slice, as are the registers without a gate. The tree builder makes the local trees under each tap and under each clock gate, with clusters of at most eight and a buffer at every branching point, so that the fanout limit of 8 holds by construction.
 
-The tree builder balances each local tree on its own. A clock gate that drives a few registers next to it then reaches them several buffer delays before a gate whose registers span a lane. Every branch is therefore brought to one insertion delay, the latest, by delay cells and buffers in front of each early clock gate and in front of each early group of registers without one. Each SRAM shares the clock gate of its capture registers, and its registers are not delayed to match the SRAM's internal clock path, so A_CLK arrives with them. ring_clk is small and enters on the west edge, and its tree is built and balanced the same way from its port.
+The tree builder balances each local tree on its own. A clock gate that drives a few registers next to it then reaches them several buffer delays before a gate whose registers span a lane. Every branch is therefore brought to one insertion delay, the latest, by delay cells and buffers in front of each early clock gate and in front of each early group of registers without one. A buffer in front of a group drives every register of it over a leaf, so it is sized by the group: sg13g2_buf_4 for more than two registers and sg13g2_buf_8 for more than four, which keeps their clock edges within 150 ps at the typical corner. Each SRAM shares the clock gate of its capture registers, and its registers are not delayed to match the SRAM's internal clock path, so A_CLK arrives with them. ring_clk is small and enters on the west edge, and its tree is built and balanced the same way from its port.
 
 Stall
 -----

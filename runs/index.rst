@@ -196,3 +196,30 @@ Every run that decided something has a record in this folder. Slack is at the sl
      -
      -
      - Clock distribution by trunk, H-tree and insertion targets
+   * - route-4 after the corrected make eco (its own extraction; sign-off routing, parasitics and antenna pass)
+     - GDS
+     - +0.016
+     - 0
+     - +0.029
+     - 0
+     -
+     -
+     - ECO stage
+   * - route-5 at global route
+     - global route
+     - +0.198
+     - 0
+     - +0.025
+     - 0
+     -
+     -
+     - Sign-off of route-5
+   * - route-5 after make eco, release sign-off (make signoff SIGNOFF_RELEASE=--release, 00a34c1)
+     - GDS
+     - +0.318
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 1,013,466
+     - Sign-off of route-5; Release 1.0

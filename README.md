@@ -4,40 +4,44 @@ fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-sta
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed design of run route-4 (make layout draws it with flow/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. clk enters on the east edge, and its trunk runs to the middle of the registers, where an H-tree feeds eight taps along the block.
+The picture shows the signed-off layout, route-5 after the scripted ECO (make eco draws it with flow/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. clk enters on the east edge, and its trunk runs to the middle of the registers, where an H-tree feeds eight taps along the block.
 
-**Status: not signed off.** Layout route-4, with the designed clock distribution, went through make signoff from a clean checkout of commit 861b5f7, which kept the layout stages by their content stamps. The sign-off command passed 27 checks and failed two: hold at the fast corner misses by 0.009 ns at two SRAM data pins of the pilot memory, and six register clock pins have 188 ps edges at the typical corner against 150 ps, all behind one padding buffer of the clock targets. Core skew, the target that route-3 missed, passes at 0.593 ns. The scripted ECO (make eco) now sizes that buffer up and repairs the two hold endpoints. A partial sign-off run on its result passed slack, clocks and electrical, but its rerouting left the clock trunk net clknet_trunk open with a Metal5 minimum-area fault, so that result cannot be signed off. drc, lvs and a whole run on an ECO result have not been made. Both misses stand in signoff/pending.
+**Status: signed off, release 1.0.** Route-5, the layout with the designed clock distribution after the scripted ECO, passes the sign-off command with the release bars: make signoff SIGNOFF_RELEASE=--release on a clean checkout of commit 00a34c1 gave SIGNOFF PASS (30 checks passed, none pending, the record check comparing with runs/signoff.csv), every own check passing, and the hand-off views built, checked and compared with flat timing. signoff/pending is empty. Commit 00a34c1 is release 1.0 (Release 1.0 below).
 
 ## RTL freeze
 
-The RTL is frozen. Its last change is commit 1da06d1, and route-3 and route-4 were built from it. The outline that 53% of the core gives at the synthesized area is fixed: die 3,794.88 x 948.78 um (3,600,506 um2), core 3,759.36 x 910.98 um (3,424,702 um2), 4.000 : 1. The die area stands as a goal in the locked limits, and the die and core areas as goals in signoff/fbrx.toml. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen. Its last change is commit 1da06d1, and route-3, route-4 and route-5 were built from it. The outline that 53% of the core gives at the synthesized area is fixed: die 3,794.88 x 948.78 um (3,600,506 um2), core 3,759.36 x 910.98 um (3,424,702 um2), 4.000 : 1. The die area stands as a goal in the locked limits, and the die and core areas as goals in signoff/fbrx.toml. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Figures are from the sign-off command on the routed layout of route-4, run by make signoff from a clean checkout of commit 861b5f7 (runs, Clock distribution by trunk, H-tree and insertion targets), unless another run is named.
+Figures are from the release run: make signoff SIGNOFF_RELEASE=--release on a clean checkout of commit 00a34c1, which signed off the ECO result of route-5 (runs, Release 1.0, and Sign-off of route-5), unless another run is named.
 
 | target (Requirements) | limit | measured | run, commit |
 |---|---|---|---|
-| clock, setup | 9.708 ns (103 MHz), slow corner, 5% OCV, 0.3 ns uncertainty | +0.013 ns worst slack in func (at the enable of a clock gate), +8.638 ns in shift | route-4 sign-off, 861b5f7 |
-| hold | 0 ns at every corner, 0.05 ns uncertainty | **-0.009 ns at the fast corner (two SRAM data pins); +0.028 ns typical, +0.030 ns slow** | route-4 sign-off, 861b5f7 |
-| slew, capacitance, fanout | Liberty limits, fanout 8 on clocks too | no pin over its limit; every port buffered; no clock net over 8 loads (antenna diodes aside) | route-4 sign-off, 861b5f7 |
-| clock pin slew | 150 ps at the typical corner | **188 ps at six register clock pins behind one padding buffer** | route-4 sign-off, 861b5f7 |
-| core skew | 0.6 ns | 0.593 ns on the flow's extraction with the 5% derate (scripts/clock_skew.tcl); 0.588 ns on the sign-off command's figure; 0.356 ns typical, 0.239 ns fast | route-4, make clock-report |
-| SRAM clock (DR5) | A_CLK lags its capture registers by at most 0.3 ns | 0.019 ns worst lag | scripts/sram_clock.tcl on route-4 |
+| clock, setup | 9.708 ns (103 MHz), slow corner, 5% OCV, 0.3 ns uncertainty | +0.318 ns worst slack in func (at the enable of a clock gate in the intake), +8.648 ns in shift | release run, 00a34c1 |
+| hold | 0 ns at every corner, 0.05 ns uncertainty | +0.032 ns fast, +0.049 ns typical, +0.047 ns slow | release run, 00a34c1 |
+| slew, capacitance, fanout | Liberty limits, fanout 8 on clocks too | no pin over its limit; every port buffered; no clock net over 8 loads (antenna diodes aside) | release run, 00a34c1 |
+| clock pin slew | 150 ps at the typical corner | 145 ps worst (u_coef/result_ref[7]) | release run, 00a34c1 |
+| core skew | 0.6 ns | 0.572 ns on the flow's extraction with the 5% derate (scripts/clock_skew.tcl); 0.565 ns on the sign-off command's figure; 0.350 ns typical, 0.228 ns fast | make clock-report in the release run |
+| SRAM clock (DR5) | A_CLK lags its capture registers by at most 0.3 ns | 0.020 ns worst lag | scripts/sram_clock.tcl in the release run |
 | throughput | 24,000 cycles for one symbol of all streams | 20,951 cycles at N = 48; 23,361 in the worst mix with the burst trailer | bench runs workload and mixed48 |
 | backpressure | results bit-identical with random ready | bit-identical over five symbols of all 24 streams | bench run workload, random ready |
-| starting utilization | 53% | 52.94% of the core at the synthesized area, outline 4.000 : 1 | scripts/utilization.tcl on route-4 |
-| clock gating | at least 85% of flip-flops | 98.6% of flip-flops behind a clock gate | scripts/gating_share.tcl on route-4 |
-| scan | every flip-flop on a chain, shifted at 25 MHz | 6,515 of 6,515 flip-flops shifted through the eight chains | scripts/scan_shift.py on the route-4 netlist |
-| reset | no control output unknown after reset | none in 1,500 cycles (Icarus, four-state) | scripts/reset_xcheck.py |
-| port budgets | samples in 4.4 ns, ready 5.3 ns, results 3.9 ns, ring 16 ns | met in both modes at every corner (port skew 0.326 ns) | route-4 sign-off, 861b5f7 |
-| power | (reported) | 52.4 mW at the typical corner in the workload, 23.7 mW of it in the clock network (route-3: 48.5 and 19.9 mW) | route-4 sign-off |
-| static IR drop | 3% per rail | 1.74 mV (0.14%), fed over the 50 TopMetal1 straps of each net | route-4 sign-off |
-| DRC, LVS | no violation, no waiver | 0 DRC violations (density not checked), LVS clean with the SRAMs as black boxes | route-4 sign-off |
-| routing | signals on Metal1 to Metal5 | 0 router violations, 0 antenna violations, no signal above Metal5, no open or short | route-4 sign-off |
-| cells | planned about 47,000 at three lanes, at most 66,000 | 47,060 logic cells at synthesis without ABC buffers and ties, 60,318 cells placed and routed without fill | route-4 |
-| rtl check | every compare point proved | no retimed register; 460 of 21,472 compare points undecided (448 multiplier product bits and 12 bits behind them), checked on 20,000 random cycles | route-4 sign-off |
-| coverage, mutants | (reported) | 99.9% of lines, 99.3% of branches; 90% of mutants and 95% of control mutants caught, four survivors explained in the verification plan (Surviving mutants) | route-4 sign-off |
+| starting utilization | 53% | 52.94% of the core at the synthesized area, outline 4.000 : 1 | scripts/utilization.tcl in the release run |
+| clock gating | at least 85% of flip-flops | 98.6% of flip-flops behind a clock gate | scripts/gating_share.tcl in the release run |
+| scan | every flip-flop on a chain, shifted at 25 MHz | 6,515 of 6,515 flip-flops shifted through the eight chains | scripts/scan_shift.py in the release run |
+| reset | no control output unknown after reset | none in 1,500 cycles (Icarus, four-state) | scripts/reset_xcheck.py in the release run |
+| port budgets | samples in 4.4 ns, ready 5.3 ns, results 3.9 ns, ring 16 ns | met in both modes at every corner (port skew 0.303 ns) | release run, 00a34c1 |
+| power | (reported) | 53.2 mW at the typical corner in the workload, 24.5 mW of it in the clock network | release run, 00a34c1 |
+| static IR drop | 3% per rail | 1.80 mV (0.15%), fed over the 50 TopMetal1 straps of each net | release run, 00a34c1 |
+| DRC, LVS | no violation, no waiver | 0 DRC violations in 590 rules of the kit's deck (density not checked, the kit's extra rules not run at this size), LVS clean with the SRAMs as black boxes | release run, 00a34c1 |
+| routing | signals on Metal1 to Metal5 | 0 router violations, 0 antenna violations, no signal above Metal5, no open or short | release run, 00a34c1 |
+| cells | planned about 47,000 at three lanes, at most 66,000 | 47,060 logic cells at synthesis without ABC buffers and ties, 60,386 cells placed and routed without fill | release run, 00a34c1 |
+| rtl check | every compare point proved | no retimed register; 460 of 21,472 compare points undecided (448 multiplier product bits and 12 bits behind them), checked on 20,000 random cycles | release run, 00a34c1 |
+| coverage, mutants | (reported) | 99.9% of lines, 99.3% of branches; 90% of mutants and 95% of control mutants caught, four survivors explained in the verification plan (Surviving mutants) | release run, 00a34c1 |
+
+## Release 1.0
+
+Release 1.0 is commit 00a34c1. A clean checkout of it ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14, which kept the layout and the ECO by their content stamps, ran the sign-off command with the release bars on the ECO's database (SIGNOFF PASS, 30 checks passed, record check against runs/signoff.csv passed), the own checks (all passing), the clock report and make views with its check and its comparison against flat timing (every port within 0.010 ns). The run, its verdict lines and the views it built are recorded in runs (Release 1.0). Later commits change only records and documents.
 
 ## Tools
 
@@ -51,14 +55,14 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 | `make bench` | the twelve bench runs on the RTL through `signoff` |
 | `make cases` | regenerates tests/cases from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages; a stage is redone when the content of its inputs changes |
-| `make layout` | the flow to GDS with the layout picture |
-| `make eco` | the scripted ECO on the routed database (variant eco): port buffers, pins over their limits, clock padding buffers before more than four registers, and hold, found by query |
+| `make layout` | the flow to GDS, with a picture of its routed database |
+| `make eco` | the scripted ECO on the routed database (variant eco), whose result is signed off: cells with slow edges on setup paths, port buffers, pins over their limits, clock padding buffers before more than four registers, and hold, found by query on an extraction made as sign-off makes it |
 | `make checks` | the project's own checks (scan shift, reset X, skew, SRAM clock, gating share, utilization) |
 | `make checks-fail` | shows each own check failing on its bad input |
 | `make clock-report` | insertion delay, core and lane skew, SRAM and ring_clk arrivals at every corner, and the clock network's cells |
 | `make views`, `make views-check-fails` | the hand-off views in build/views and their check failing on a bad copy |
 | `make views-compare`, `make views-compare-fails` | the timing models against flat timing of the netlist with its parasitics, port by port, and the nominal model failing that comparison |
-| `make signoff` | the layout, the whole sign-off run, the own checks, the clock report and the hand-off views with their comparison; `SIGNOFF_RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | the layout, the ECO, the whole sign-off run on the ECO's result, the own checks, the clock report and the hand-off views with their comparison; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, and `SIGNOFF_RELEASE=--release` holds the run to the release bars |
 
 .ci/run installs what is missing and calls `make ci`. build/ holds every result and can be a link to a cache folder.
 
@@ -92,12 +96,10 @@ make views writes them into build/views (Integration notes, Hand-off views):
 
 ## Open items
 
-- Route-4 is not signed off. Hold at the fast corner misses by 0.009 ns at u_pilot/u_store A_DIN[9] and A_DIN[5], and six register clock pins behind the padding buffer clk_delay_71323468 have 188 ps edges at the typical corner. make eco mends both, but its incremental routing broke clknet_trunk, the non-default-rule net between the trunk and the H-tree; the cause has not been analyzed. Either the ECO must leave that net alone, or the clock targets must size group buffers in the flow, followed by a whole sign-off run.
-- Core skew passes at 0.593 ns, above the aim of 0.5 ns. The latest registers are the core reset synchronizer's, which the clock targets padded 0.05 ns past the latest branch, and the earliest are lane 2's, whose branch came out earlier after routing than on placement estimates.
-- The insertion delay rose from 2.74 to 3.93 ns (mean at the slow corner), and setup slack fell from +0.804 to +0.013 ns. The worst path ends at the enable of a clock gate, whose clock arrives 1.1 ns before that of the register launching the enable.
-- The clock targets added 795 padding cells, and the clock network has 3,626 cells on clk against 2,349 on route-3.
-- In the rtl check, 460 of 21,472 compare points (448 multiplier product bits and 12 bits behind them) rest on random cycles rather than a proof, because the solver does not settle the Booth multipliers within its limits.
-- After route-4, the procedure that reads clock arrivals moved into flow/clock_arrival.tcl, which the clock targets and the own checks share. It is an input of the clock tree stage, so the next make signoff redoes the layout from that stage.
-- Release 1.0 has not been made: it needs a whole sign-off at SIGNOFF PASS, a run whose record check compares with runs/signoff.csv, and `signoff run --release`.
+- Core skew passes at 0.572 ns, above the aim of 0.5 ns. The earliest registers are lane 2's, whose branch comes out earlier after routing (0.447 ns on placement estimates at the clock tree stage), and the latest are in u_intake/gen_fifo[1].
+- Clock pin slew passes with 5 ps to spare: 145 ps at u_coef/result_ref[7], the only register of its leaf net that lies 800 um from the buffer that drives it.
+- The insertion delay is 3.98 ns (mean at the slow corner, route-3: 2.74 ns), the clock network has 3,642 cells on clk (804 of them padding), and it takes 24.5 of the 53.2 mW.
+- The flow's estimate at global route gave +0.198 ns of setup slack, but the extraction of the routed base layout found seven clock gate enables in the intake at -0.255 ns. The ECO mends them by sizing five cells on the extraction (+0.318 ns); the cell at their root, an sg13g2_a22oi_1 with eight loads, has no larger size in the library, so the base layout alone does not meet setup.
+- In the rtl check, 460 of 21,472 compare points (448 multiplier product bits and 12 bits behind them) rest on random cycles rather than a proof, because the solver does not settle the Booth multipliers within its limits. The check passes with that note.
 - IR drop is computed with each supply held ideal along its 50 TopMetal1 straps, the sign-off command's default for a block. A run with feeds only where the chip's TopMetal2 grid crosses the straps has not been made. DRC density was not checked by the command.
 - Four mutants survive. The verification plan gives for each why no port-visible behaviour that the specification defines can show it.
