@@ -230,6 +230,8 @@ The static drop limit of 3% on each rail is shared between the block and the chi
      - 1.34 mV (0.11%)
      - 34.7 mV (2.89%)
 
+With point feeds only where a TopMetal2 grid of stripes every 100 um, alternating VDD and VSS, crosses the straps, the block's drop was 2.02 mV on VDD and 1.46 mV on VSS (route-5, Sign-off of route-5), so the straps add about 0.2 mV at that pitch. A chip grid with a coarser TopMetal2 pitch should be checked the same way with its own crossings.
+
 Scan
 ----
 

@@ -116,7 +116,7 @@ make views wrote into build/views: fbrx.gds, fbrx.lef, fbrx.v, fbrx_slow.spef, f
 
 The largest difference between a model and flat timing was 0.006 ns, at ring_out_data[0] (slow and fast) and ring_out_data[2] (typical), in both modes.
 
-make signoff ended with status 0.
+make signoff ended with status 0. Afterwards, make views-check-fails and make views-compare-fails were run on the same views: the view check failed on its bad copy (among others, a model without its derate statement and an output not fastest at the fast corner), and the comparison failed on the nominal model (106 slacks more than 0.010 ns off at the typical corner in func, the worst the hold slack of scan_in[0], 0.131 ns apart), as each must.
 
 CI
 --

@@ -129,3 +129,23 @@ The figures of the ECO result come from signoff run --record --only with every c
 The worst clock pin edge (145 ps, 5 ps inside the limit) is at u_coef/result_ref[7], the only register of its leaf net that lies 800 um west of the sg13g2_buf_16 driving it and the other three; the tree builder clustered it there. The skew aim of 0.5 ns is still missed (0.572 ns): the earliest register is again in lane 2 (gen_lane[2].u_lane/round_real[18], 3.703 ns), whose branch comes out earlier after routing than on placement estimates (0.447 ns), and the latest is in u_intake/gen_fifo[1].
 
 Own checks on the ECO result (make checks): scan shift 6,515 of 6,515 flip-flops, reset X clean, core skew 0.572 ns, SRAM clock lag 0.020 ns, gating share 98.6% (6,423 of 6,515 flip-flops), utilization 52.94%, all passing.
+
+Drop with feeds at the chip's crossings
+---------------------------------------
+
+The sign-off command feeds each supply over the whole length of its 50 TopMetal1 straps. To see what the straps themselves add, power and ir were run once more on the ECO result (signoff run --only power,ir, build/signoff/ir-points) with a copy of signoff/fbrx.toml whose [power] section gives point feeds only where a chip TopMetal2 grid with stripes every 100 um, alternating VDD and VSS, would cross the straps: sources.VDD at each VDD strap centre (x = 69.16 + 75.6 k um) at y = 100, 300, 500, 700 and 900 um (250 points), and sources.VSS at each VSS strap centre (x = 31.36 + 75.6 k um) at y = 200, 400, 600 and 800 um (200 points), all on TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - straps fed along their length (release run)
+     - point feeds at the crossings
+   * - VDD
+     - 1.80 mV (0.150%)
+     - 2.02 mV (0.168%)
+   * - VSS
+     - 1.34 mV (0.111%)
+     - 1.46 mV (0.122%)
+
+The worst points are the same cells in both runs (u_coef/hold23914 and clk_delay_69123446, near the middle of the block), so the drop is set by the grid below TopMetal1, and the straps add about 0.2 mV at this crossing pitch.

@@ -101,5 +101,5 @@ make views writes them into build/views (Integration notes, Hand-off views):
 - The insertion delay is 3.98 ns (mean at the slow corner, route-3: 2.74 ns), the clock network has 3,642 cells on clk (804 of them padding), and it takes 24.5 of the 53.2 mW.
 - The flow's estimate at global route gave +0.198 ns of setup slack, but the extraction of the routed base layout found seven clock gate enables in the intake at -0.255 ns. The ECO mends them by sizing five cells on the extraction (+0.318 ns); the cell at their root, an sg13g2_a22oi_1 with eight loads, has no larger size in the library, so the base layout alone does not meet setup.
 - In the rtl check, 460 of 21,472 compare points (448 multiplier product bits and 12 bits behind them) rest on random cycles rather than a proof, because the solver does not settle the Booth multipliers within its limits. The check passes with that note.
-- IR drop is computed with each supply held ideal along its 50 TopMetal1 straps, the sign-off command's default for a block. A run with feeds only where the chip's TopMetal2 grid crosses the straps has not been made. DRC density was not checked by the command.
+- IR drop is signed off with each supply held ideal along its 50 TopMetal1 straps, the sign-off command's default for a block. A partial run with point feeds where a TopMetal2 grid with stripes every 100 um would cross the straps gave 2.02 mV on VDD and 1.46 mV on VSS (Sign-off of route-5); the chip's real grid has not been modelled. DRC density was not checked by the command, and the block leaves fill to the chip.
 - Four mutants survive. The verification plan gives for each why no port-visible behaviour that the specification defines can show it.
