@@ -34,8 +34,8 @@ SIGNOFF_RELEASE ?=
 signoff: eco
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_ECO_REQUIRED=1 || status=1; \
+	$(MAKE) --no-print-directory clock-report CHECKS_ECO_REQUIRED=1 || status=1; \
 	$(MAKE) --no-print-directory views views-compare VIEWS_VARIANT=eco || status=1; \
 	exit $$status
 

@@ -3,12 +3,13 @@ import sys
 
 
 class Check:
-    def __init__(self, name, limit):
+    def __init__(self, name, limit, stage):
         self.name = name
         self.limit = limit
+        self.stage = stage
 
     def finish(self, figure, passed):
-        print(f"CHECK {self.name} {figure} {self.limit} {'PASS' if passed else 'FAIL'}")
+        print(f"CHECK {self.name} {figure} {self.limit} {'PASS' if passed else 'FAIL'} {self.stage}")
         sys.exit(0 if passed else 1)
 
     def cannot_run(self, message):

@@ -2,12 +2,21 @@ CHECKS_WORK = build/checks
 CHECKS_CASES = tests/cases/checks
 CHECKS_OPENROAD = timeout 1800 openroad -no_splash -threads 4 -exit
 
-# The latest layout is chosen when the recipe runs, so that a flow run earlier in the same make sees its own result.
+# make signoff sets CHECKS_ECO_REQUIRED=1, so that every layout check reads the ECO result and fails without it.
+# Otherwise the latest layout is chosen when the recipe runs, so that a flow run earlier in the same make sees its own
+# result.
 CHECKS_ECO = $(FLOW_WORK)/results/ihp-sg13g2/fbrx/eco
+CHECKS_ECO_REQUIRED ?=
+ifeq ($(CHECKS_ECO_REQUIRED),1)
+CHECKS_LAYOUT ?= $(CHECKS_ECO)/6_final.odb
+CHECKS_SPEF ?= $(CHECKS_ECO)/6_final.spef
+CHECKS_NETLIST ?= $(CHECKS_ECO)/6_final.v
+else
 CHECKS_LAYOUT ?= $$(for db in $(CHECKS_ECO)/6_final.odb $(addprefix $(FLOW_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb); do \
     if test -f $$db; then echo $$db; break; fi; done)
 CHECKS_SPEF ?= $$(case "$(CHECKS_LAYOUT)" in *6_final.odb) ls $$(dirname $(CHECKS_LAYOUT))/6_final.spef 2>/dev/null;; esac)
 CHECKS_NETLIST ?= $$(case "$(CHECKS_LAYOUT)" in *6_final.odb) ls $$(dirname $(CHECKS_LAYOUT))/6_final.v 2>/dev/null;; *) echo $(CHECKS_LAYOUT);; esac)
+endif
 CHECKS_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_1_floorplan.odb
 CHECKS_SYNTH_DB ?= $(FLOW_RESULTS)/1_synth.odb
 FLOW_SETTING = $$($(MAKE) -s --no-print-directory -f flow/config.mk --eval 'setting: ; @echo $$($(1))' setting)
@@ -17,11 +26,14 @@ RESET_XCHECK = python3 -B scripts/reset_xcheck.py
 CLOCK_SKEW = CHECK_DB=$(CHECKS_LAYOUT) CHECK_SPEF=$(CHECKS_SPEF) $(CHECKS_OPENROAD) scripts/clock_skew.tcl
 SRAM_CLOCK = CHECK_DB=$(CHECKS_LAYOUT) CHECK_SPEF=$(CHECKS_SPEF) $(CHECKS_OPENROAD) scripts/sram_clock.tcl
 GATING_SHARE = CHECK_DB=$(CHECKS_LAYOUT) $(CHECKS_OPENROAD) scripts/gating_share.tcl
+GATE_DUTY_WORK = $(CHECKS_WORK)/gate_duty
+CLOCK_POWER = CHECK_DB=$(CHECKS_LAYOUT) CHECK_SPEF=$(CHECKS_SPEF) CHECK_GATE_DUTY_WORK=$(GATE_DUTY_WORK) \
+    $(CHECKS_OPENROAD) scripts/clock_power.tcl
 UTILIZATION = CHECK_DB=$(CHECKS_FLOORPLAN_DB) CHECK_SYNTH_DB=$(CHECKS_SYNTH_DB) \
     CHECK_DIE_AREA="$(call FLOW_SETTING,DIE_AREA)" CHECK_CORE_AREA="$(call FLOW_SETTING,CORE_AREA)" \
     $(CHECKS_OPENROAD) scripts/utilization.tcl
 
-CHECKS_TARGETS = check-scan check-reset check-skew check-sram-clock check-gating check-utilization
+CHECKS_TARGETS = check-scan check-reset check-skew check-sram-clock check-gating check-clock-power check-utilization
 
 .PHONY: checks checks-fail $(CHECKS_TARGETS) $(CHECKS_TARGETS:%=%-fails)
 
@@ -39,6 +51,9 @@ check-sram-clock:
 
 check-gating:
 	$(GATING_SHARE)
+
+check-clock-power:
+	$(CLOCK_POWER)
 
 check-utilization:
 	$(UTILIZATION)
@@ -58,7 +73,7 @@ define expect_miss
 	@mkdir -p $(CHECKS_WORK)
 	@$(2) > $(CHECKS_WORK)/$(1)_bad.log 2>&1; status=$$?; \
 	grep -v "STA-1010" $(CHECKS_WORK)/$(1)_bad.log | tail -n 12; \
-	if test $$status -ne 0 && grep -Eq "^CHECK $(1) -?[0-9][0-9.]* \S+ FAIL$$" $(CHECKS_WORK)/$(1)_bad.log; \
+	if test $$status -ne 0 && grep -Eq "^CHECK $(1) -?[0-9][0-9.]* \S+ FAIL \S+$$" $(CHECKS_WORK)/$(1)_bad.log; \
 	then echo "$(1) fails on its bad input, as it must"; \
 	else echo "$(1) did not report a miss on its bad input"; exit 1; fi
 endef
@@ -78,6 +93,9 @@ check-sram-clock-fails:
 check-gating-fails:
 	$(call expect_miss,gating_share,CHECK_EDIT=$(CHECKS_CASES)/gating_share_lanes_ungated.tcl $(GATING_SHARE))
 
+check-clock-power-fails:
+	$(call expect_miss,clock_power,CHECK_EDIT=$(CHECKS_CASES)/clock_power_buffers_enlarged.tcl $(CLOCK_POWER))
+
 check-utilization-fails:
 	$(call expect_miss,utilization,CHECK_EDIT=$(CHECKS_CASES)/utilization_short_die.tcl $(UTILIZATION))
 
@@ -86,16 +104,20 @@ checks-fail:
 
 # clock tree figures at every corner, for run records
 CHECK_DB ?= $(CHECKS_LAYOUT)
+ifeq ($(CHECKS_ECO_REQUIRED),1)
+CHECK_SPEF ?= $(CHECKS_SPEF)
+else
 CHECK_SPEF ?= $$(case "$(CHECK_DB)" in *6_final.odb) ls $$(dirname $(CHECK_DB))/6_final.spef 2>/dev/null;; esac)
+endif
 CLOCK_REPORT_FILE = $(CHECKS_WORK)/clock_report.txt
 CLOCK_REPORT_CORNERS = $(CHECKS_WORK)/clock_report_corners.txt
 CLOCK_REPORT = CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SUMMARY=$(CLOCK_REPORT_CORNERS) \
-    $(CHECKS_OPENROAD) scripts/clock_report.tcl
+    CHECK_GATE_DUTY_WORK=$(GATE_DUTY_WORK) $(CHECKS_OPENROAD) scripts/clock_report.tcl
 
 .PHONY: clock-report
 
 # Every corner gets a session of its own, because corners read into one session mix their delays.
-# The last session adds the clock network and the corner table.
+# The last session adds the clock network, the corner table and the clock network power at the typical corner.
 clock-report:
 	@mkdir -p $(CHECKS_WORK)
 	@rm -f $(CLOCK_REPORT_FILE) $(CLOCK_REPORT_CORNERS)

@@ -1,9 +1,12 @@
 set repository [file normalize [file dirname [info script]]/..]
 source $repository/flow/clock_arrival.tcl
+source $repository/scripts/stage.tcl
+
+set stage [database_stage [setting CHECK_DB]]
 
 proc cannot_run {check limit message} {
     puts "$check: $message"
-    puts "CHECK $check error $limit FAIL"
+    puts "CHECK $check error $limit FAIL $::stage"
     exit 1
 }
 
@@ -47,18 +50,27 @@ proc largest_clock_fanout {port} {
     return $largest
 }
 
-proc load_design {check limit} {
-    if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
+proc load_design {check limit {corner slow_1p08V_125C}} {
+    if {[setting CHECK_DB] eq "" || ![file exists $::env(CHECK_DB)]} {
         cannot_run $check $limit "CHECK_DB must name an existing database"
     }
+    # A SPEF that is named must exist, so that a missing extraction never falls back to estimates.
+    set spef [setting CHECK_SPEF]
+    if {$spef ne ""} {
+        if {![file exists $spef]} {
+            cannot_run $check $limit "$spef is missing"
+        }
+        set spef [file normalize $spef]
+    }
+
     # standard cells as the flow and sign-off read them, from the flow's copy of the kit
     set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
     read_db $::env(CHECK_DB)
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
             if {[$master isBlock]} {
-                read_liberty $kit/sg13g2_sram/lib/[$master getName]_slow_1p08V_125C.lib
+                read_liberty $kit/sg13g2_sram/lib/[$master getName]_$corner.lib
             }
         }
     }
@@ -71,8 +83,6 @@ proc load_design {check limit} {
     if {$fanout > 32} {
         cannot_run $check $limit "no clock tree in $::env(CHECK_DB): a net of clk drives $fanout loads"
     }
-
-    set spef [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" ? [file normalize $::env(CHECK_SPEF)] : ""}]
 
     # post-tree constraints, read from the repository root because they source their neighbours by relative path
     set ::clock_tree_built 1

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/clock_arrivals.tcl
+source [file dirname [info script]]/clock_activity.tcl
 
 # The report has no limit and prints no CHECK line. A section that cannot be computed stops it with a FAIL line.
 proc cannot_report {message} {
@@ -7,15 +8,18 @@ proc cannot_report {message} {
     exit 1
 }
 
-proc setting {name} {
-    return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
-}
-
 set corner [setting CHECK_CORNER]
 set summary [file normalize [setting CHECK_SUMMARY]]
 set database [setting CHECK_DB]
 if {$database eq "" || ![file exists $database]} {
     cannot_report "CHECK_DB must name an existing database"
+}
+set spef [setting CHECK_SPEF]
+if {$spef ne ""} {
+    if {![file exists $spef]} {
+        cannot_report "$spef is missing"
+    }
+    set spef [file normalize $spef]
 }
 if {[setting CHECK_SUMMARY] eq ""} {
     cannot_report "CHECK_SUMMARY must name the file that collects the corner figures"
@@ -65,14 +69,15 @@ proc spread {label arrivals} {
     return [list $earliest $mean $latest $skew]
 }
 
-if {$corner ne ""} {
-    lassign [dict get $corners $corner] cell_corner sram_corner
+# one corner's Liberty, the post-tree constraints and the parasitics
+proc load_corner {corner} {
+    lassign [dict get $::corners $corner] cell_corner sram_corner
     set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
     if {![file exists $cell_liberty]} {
         cannot_report "$cell_liberty is missing"
     }
     read_liberty $cell_liberty
-    read_db $database
+    read_db $::database
     set sram_liberties {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
@@ -91,28 +96,28 @@ if {$corner ne ""} {
     # A database from before clock tree synthesis is refused, as in the skew check, because its arrivals describe no tree.
     set fanout [largest_clock_fanout clk]
     if {$fanout > 32} {
-        cannot_report "no clock tree in $database: a net of clk drives $fanout loads"
+        cannot_report "no clock tree in $::database: a net of clk drives $fanout loads"
     }
 
     # post-tree constraints
     set ::clock_tree_built 1
-    set spef [setting CHECK_SPEF]
-    if {$spef ne ""} {
-        set spef [file normalize $spef]
-    }
     cd $::repository
     read_sdc constraints/fbrx_func.sdc
     set_propagated_clock [all_clocks]
     puts "corner $corner: standard cells $cell_corner, SRAMs $sram_corner ([llength $sram_liberties] Liberty files)"
-    if {$spef ne ""} {
-        read_spef $spef
-        puts "parasitics: $spef, the same SPEF at every corner"
+    if {$::spef ne ""} {
+        read_spef $::spef
+        puts "parasitics: $::spef, the same SPEF at every corner"
     } else {
         source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
         estimate_parasitics -placement
         puts "parasitics: estimated from placement"
     }
     sta::worst_slack_cmd max
+}
+
+if {$corner ne ""} {
+    load_corner $corner
 
     # insertion delay
     puts "latest rising arrivals in ns, with the derates of the constraints"
@@ -136,8 +141,13 @@ if {$corner ne ""} {
     exit 0
 }
 
+# The last session reads the typical corner for the power of the clock network.
+if {[catch {read_gate_duty} gates]} {
+    cannot_report $gates
+}
+load_corner typ
+
 # clock network
-read_db $database
 set block [ord::get_db_block]
 set cells {}
 set masters {}
@@ -233,3 +243,14 @@ foreach corner [dict keys $corners] {
         $name $clk_earliest $clk_mean $clk_latest $core_skew $lane_skew \
         $sram_earliest $sram_latest $ring_earliest $ring_latest $ring_skew]
 }
+
+# clock network power
+if {[catch {set_clock_activity $gates} cells]} {
+    cannot_report $cells
+}
+if {[catch {clock_network_power $cells} types]} {
+    cannot_report $types
+}
+puts ""
+puts "clock network power in mW at the typical corner, workload activity ([database_stage $database])"
+report_clock_power $types

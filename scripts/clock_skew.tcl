@@ -29,5 +29,5 @@ foreach clock {clk ring_clk} {
 }
 
 set core_skew [dict get $skew clk]
-puts [format "CHECK clock_skew %.3f %.1f %s" $core_skew $limit [expr {$core_skew <= $limit ? "PASS" : "FAIL"}]]
+puts [format "CHECK clock_skew %.3f %.1f %s %s" $core_skew $limit [expr {$core_skew <= $limit ? "PASS" : "FAIL"}] $stage]
 exit [expr {$core_skew > $limit}]

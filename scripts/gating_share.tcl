@@ -1,12 +1,15 @@
+source [file dirname [info script]]/stage.tcl
+
 set limit 85.0
+set stage [database_stage [setting CHECK_DB]]
 proc cannot_run {message} {
-    global limit
+    global limit stage
     puts "gating_share: $message"
-    puts "CHECK gating_share error $limit FAIL"
+    puts "CHECK gating_share error $limit FAIL $stage"
     exit 1
 }
 
-if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
+if {[setting CHECK_DB] eq "" || ![file exists $::env(CHECK_DB)]} {
     cannot_run "CHECK_DB must name an existing database"
 }
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -56,5 +59,5 @@ if {!$flops} {
 
 set share [expr {100.0 * $behind_gates / $flops}]
 puts [format "%d of %d flip-flops are clocked through a clock gate" $behind_gates $flops]
-puts [format "CHECK gating_share %.1f %.1f %s" $share $limit [expr {$share >= $limit ? "PASS" : "FAIL"}]]
+puts [format "CHECK gating_share %.1f %.1f %s %s" $share $limit [expr {$share >= $limit ? "PASS" : "FAIL"}] $stage]
 exit [expr {$share < $limit}]

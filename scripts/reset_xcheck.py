@@ -22,7 +22,7 @@ def main():
     parser.add_argument("--work", default="build/checks/reset")
     args = parser.parse_args()
 
-    check = Check("reset_xcheck", 0)
+    check = Check("reset_xcheck", 0, "rtl")
     work = Path(args.work).resolve()
     copy = work / "src"
     shutil.rmtree(copy, ignore_errors=True)

@@ -27,12 +27,14 @@ def main():
     parser.add_argument("--work", default="build/checks/scan")
     args = parser.parse_args()
 
-    check = Check("scan_shift", "all")
+    # A database is named by its stage and a netlist by its file (eco/6_final.v).
+    design = Path(args.design).resolve()
+    stage = "none" if not args.design else f"{design.parent.name}/{design.name if design.suffix == '.v' else design.stem}"
+    check = Check("scan_shift", "all", stage)
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     if not args.design:
         check.cannot_run("no netlist or database given")
-    design = Path(args.design).resolve()
     if not design.is_file():
         check.cannot_run(f"{design} does not exist")
     if args.edit and not Path(args.edit).is_file():

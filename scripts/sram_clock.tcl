@@ -77,5 +77,5 @@ if {$worst_lag eq ""} {
 }
 
 set passed [expr {$worst_lag <= $limit && !$failures}]
-puts [format "CHECK sram_clock %.3f %.1f %s" $worst_lag $limit [expr {$passed ? "PASS" : "FAIL"}]]
+puts [format "CHECK sram_clock %.3f %.1f %s %s" $worst_lag $limit [expr {$passed ? "PASS" : "FAIL"}] $stage]
 exit [expr {!$passed}]

@@ -1,13 +1,16 @@
+source [file dirname [info script]]/stage.tcl
+
 set target 53.0
 set tolerance 1.0
 set aspect 4.0
 set aspect_tolerance 0.02
 set failures 0
+set stage [database_stage [setting CHECK_DB]]
 
 proc cannot_run {message} {
-    global target
+    global target stage
     puts "utilization: $message"
-    puts "CHECK utilization error $target FAIL"
+    puts "CHECK utilization error $target FAIL $stage"
     exit 1
 }
 
@@ -94,5 +97,5 @@ if {abs($utilization - $target) > $tolerance} {
     fail [format "starting utilization %.2f%% is outside %.1f%% +- %.1f" $utilization $target $tolerance]
 }
 
-puts [format "CHECK utilization %.2f %.1f %s" $utilization $target [expr {$failures ? "FAIL" : "PASS"}]]
+puts [format "CHECK utilization %.2f %.1f %s %s" $utilization $target [expr {$failures ? "FAIL" : "PASS"}] $stage]
 exit [expr {$failures > 0}]

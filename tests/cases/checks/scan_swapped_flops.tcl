@@ -1,30 +1,37 @@
 # The scan inputs of the 100th flop of chain 2 and of chain 5 are exchanged, so each chain continues in the other.
-proc scan_input_of {index position} {
-    set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
-    set count 0
-    while {1} {
-        set next ""
+# A flop output also feeds its function through repair buffers, so every branch is followed to the one scan input.
+proc next_scan_inputs {net} {
+    set nets [list $net]
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            set master [[$iterm getInst] getMaster]
+            set master [[[$iterm getInst] getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
-                incr count
-                if {$count == $position} {
-                    return $iterm
-                }
-                set next [[[$iterm getInst] findITerm Q] getNet]
-                break
-            }
-            if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
-                set next [[[$iterm getInst] findITerm X] getNet]
+                lappend found $iterm
+            } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
             }
         }
-        if {$next eq ""} {
-            error "chain $index ends after $count flops"
+    }
+    return $found
+}
+
+proc scan_input_of {index position} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+    for {set count 1} {1} {incr count} {
+        set found [next_scan_inputs $net]
+        if {[llength $found] != 1} {
+            error "chain $index reaches [llength $found] scan inputs after [expr {$count - 1}] flops"
         }
-        set net $next
+        set iterm [lindex $found 0]
+        if {$count == $position} {
+            return $iterm
+        }
+        set net [[[$iterm getInst] findITerm Q] getNet]
     }
 }
 
