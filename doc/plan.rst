@@ -122,11 +122,13 @@ The two clocks meet only in the ring crossing, a four-phase request and acknowle
 
 Core skew is at most 0.6 ns, because the lanes run in lockstep over the full length of the block (Requirements, Targets). clk enters on the east edge, about 1.9 mm from the middle of its registers, and is distributed in three parts:
 
-- A trunk of sg13g2_buf_16 at most 250 um apart carries clk from the port to the middle of the register band, on the mean row of the registers.
-- An H-tree of equal branches feeds eight taps, evenly spaced between the 1st and 99th percentile of the register positions along the block. Every tap is reached through the same number of buffers and the same wire length, and the trunk and H-tree nets have double width and spacing on Metal4 and Metal5.
-- Each clock gate is placed at the centroid of its registers and connected to the tap of its slice, as are the registers without a gate. The tree builder makes the local trees under each tap and under each clock gate, with clusters of at most eight and a buffer at every branching point, so that the fanout limit of 8 holds by construction.
+- A trunk of sg13g2_buf_16 repeaters at most 800 um apart carries clk from the port to the middle of the register band, on the mean row of the registers.
+- An H-tree of equal branches feeds eight taps, evenly spaced between the 1st and 99th percentile of the register positions along the block. Every tap is reached through the same number of buffers and the same wire length. A branching point drives two wires, so the H-tree repeaters are at most 400 um apart. The trunk and H-tree nets have double width and spacing on Metal4 and Metal5.
+- Each clock gate is placed at the centroid of its registers and connected to the tap of its slice, as are the registers without a gate. A gate whose registers lie in several slices gets a copy in every slice that holds eight or more of them, and the rest join the nearest copy, so that no local tree spans more than a few slices. The tree builder makes the local trees under each tap and under each clock gate, with clusters of at most eight registers within 50 um, buffers only at cluster roots and every 250 um, and sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8 (sg13g2_buf_4 at the clusters, sg13g2_buf_8 at the roots). A root left with more than eight loads is split into copies, so the fanout limit of 8 holds.
 
-The tree builder balances each local tree on its own. A clock gate that drives a few registers next to it then reaches them several buffer delays before a gate whose registers span a lane. Every branch is therefore brought to one insertion delay, the latest, by delay cells and buffers in front of each early clock gate and in front of each early group of registers without one. A buffer in front of a group drives every register of it over a leaf, so it is sized by the group: sg13g2_buf_4 for more than two registers and sg13g2_buf_8 for more than four, which keeps their clock edges within 150 ps at the typical corner. Each SRAM shares the clock gate of its capture registers, and its registers are not delayed to match the SRAM's internal clock path, so A_CLK arrives with them. ring_clk is small and enters on the west edge, and its tree is built and balanced the same way from its port.
+The trunk spacing follows from the routed trunk of release 1.0 at the slow corner. Each repeater wire costs about 115 ohm in its two via stacks (20 ohm a cut) plus 0.26 ohm/um of 0.4 um Metal4 or Metal5, and 0.15 fF/um with the 1.12 capacitance scale. An sg13g2_buf_16 has about 0.27 kohm of drive, 16 fF of input and 0.13 ns of intrinsic delay. The delay per micron falls as the spacing grows until about 3 mm, because the intrinsic delay is spread over more wire, so the spacing is set by the edge at the next repeater instead. At 800 um the Elmore delay is about 69 ps, which gives edges of about 150 ps at the slow corner and about 0.19 ns per stage, against 0.14 ns per 250 um before. The trunk and H-tree then take seven repeaters to each tap instead of fifteen. sg13g2_buf_16 is used only there, where a long wire needs it.
+
+The tree builder balances each local tree on its own. A clock gate that drives a few registers next to it then reaches them several buffer delays before a gate whose registers span a slice. Every branch is therefore brought to one insertion delay, the latest, by delay cells and buffers in front of each early clock gate and in front of each early group of registers without one. A cell goes in only where the branch is early by more than its step. A buffer in front of a group drives every register of it over a leaf, so it is sized by the group: sg13g2_buf_4 for more than two registers and sg13g2_buf_8 for more than four, which keeps their clock edges within 150 ps at the typical corner. Each SRAM shares the clock gate of its capture registers, and its registers are not delayed to match the SRAM's internal clock path, so A_CLK arrives with them. ring_clk is small and enters on the west edge, and its tree is built and balanced the same way from its port.
 
 Stall
 -----

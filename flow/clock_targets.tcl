@@ -119,13 +119,8 @@ proc pad_branches {clock master tolerance gate_step group_step least_step} {
                 continue
             }
             if {[dict exists $steps $key]} {
-                # A measured step can grow on the next cells, so a cell goes in only where the branch stays early by
-                # at least a third of a step, or where it is early by more than two thirds of a step and gets no other.
-                set step [dict get $steps $key]
-                set count [expr {min(4, int(floor($early / $step - 1.0 / 3)))}]
-                if {$count == 0 && $early > 2.0 * $step / 3} {
-                    set count 1
-                }
+                # A cell goes in only where the branch is early by more than its measured step.
+                set count [expr {min(4, int(floor($early / [dict get $steps $key])))}]
             } else {
                 set count [expr {$early > $first_step ? 1 : 0}]
             }

@@ -5,7 +5,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-set ::repeater_distance [expr {250 * $dbu}]
+# Repeaters on the trunk are 800 um apart, the spacing that the plan derives from the slow-corner RC of the wide Metal4
+# and Metal5 wires and their via stacks. A branching point of the H-tree drives two wires, so each branch gets half.
+set ::repeater_distance [expr {800 * $dbu}]
 set tap_count 8
 set ::clock_tree_cells 0
 
@@ -37,9 +39,12 @@ proc clock_buffer {name x y input} {
 }
 
 # a wire from one point to another, with repeaters at most repeater_distance apart, ending in a buffer at the far point
-proc clock_wire {name input x0 y0 x1 y1} {
+proc clock_wire {name input x0 y0 x1 y1 {distance ""}} {
+    if {$distance eq ""} {
+        set distance $::repeater_distance
+    }
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set segments [expr {max(1, int(ceil(double($length) / $::repeater_distance)))}]
+    set segments [expr {max(1, int(ceil(double($length) / $distance)))}]
     set net $input
     for {set segment 1} {$segment <= $segments} {incr segment} {
         set along [expr {double($length) * $segment / $segments}]
@@ -66,7 +71,7 @@ proc htree {name input x y first last} {
     foreach {low high side} [list $first $middle a [expr {$middle + 1}] $last b] {
         set child_x [expr {round(($::tap_x($low) + $::tap_x($high)) / 2.0)}]
         set child_name [expr {$low == $high ? "clk_tap_$low" : "${name}$side"}]
-        set child [clock_wire $child_name $input $x $y $child_x $y]
+        set child [clock_wire $child_name $input $x $y $child_x $y [expr {$::repeater_distance / 2}]]
         lappend taps {*}[htree $child_name $child $child_x $y $low $high]
     }
     return $taps
@@ -118,6 +123,71 @@ for {set tap 0} {$tap < $tap_count} {incr tap} {
 puts [format "clock tree: %d taps from %.1f to %.1f um at y %.1f um, %.1f um apart" $tap_count \
     [expr {$::tap_x(0) / double($dbu)}] [expr {$::tap_x([expr {$tap_count - 1}]) / double($dbu)}] \
     [expr {$tap_y / double($dbu)}] [expr {$pitch / $dbu}]]
+
+# A clock gate whose registers spread over several slices gets a copy in each, so that every local tree stays within
+# one slice. A slice with fewer than eight of its registers joins the nearest slice instead.
+set copies 0
+foreach load $clk_loads {
+    set inst [$load getInst]
+    if {![is_clock_gate $inst]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set groups {}
+    foreach sink [loads_of $gated] {
+        lassign [$sink getAvgXY] found x y
+        set tap [expr {min($tap_count - 1, max(0, int(floor(($x - $left) / $pitch))))}]
+        dict lappend groups $tap [list $sink $x $y]
+    }
+    while {[dict size $groups] > 1} {
+        set smallest [lindex [lsort -integer -index 1 [lmap {tap members} $groups { list $tap [llength $members] }]] 0]
+        lassign $smallest tap count
+        if {$count >= 8} {
+            break
+        }
+        set members [dict get $groups $tap]
+        dict unset groups $tap
+        set nearest [lindex [lsort -integer -index 1 [lmap other [dict keys $groups] { list $other [expr {abs($other - $tap)}] }]] 0 0]
+        dict set groups $nearest [concat [dict get $groups $nearest] $members]
+    }
+    if {[dict size $groups] < 2} {
+        continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set first 1
+    dict for {tap members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            incr sum_x [lindex $member 1]
+            incr sum_y [lindex $member 2]
+        }
+        set gate $inst
+        if {!$first} {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$tap"]
+            foreach pin {CLK GATE SCE} {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$gate findITerm $pin] connect $net
+                }
+            }
+            set output [odb::dbNet_create $block "[$gated getName]_$tap"]
+            $output setSigType CLOCK
+            [$gate findITerm GCLK] connect $output
+            foreach member $members {
+                set sink [lindex $member 0]
+                $sink disconnect
+                $sink connect $output
+            }
+            incr copies
+        }
+        $gate setLocation [expr {$sum_x / [llength $members] - $width / 2}] [expr {$sum_y / [llength $members]}]
+        $gate setPlacementStatus PLACED
+        set first 0
+    }
+}
+set clk_loads [loads_of $clk_net]
+puts "clock tree: $copies clock gate copies for registers in other slices"
 
 # trunk from the port to the root of the H-tree
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]

@@ -58,13 +58,19 @@ export POST_GLOBAL_PLACE_TCL = $(FBRX_FLOW)/after_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FBRX_FLOW)/supplies.tcl
 
 # clock tree
-# flow/clock_tree.tcl builds the trunk and the H-tree to eight taps and adds the tap and clock gate nets to CTS_ARGS,
-# so that the tree builder makes only the local trees. Buffers at most 250 um apart keep edges sharp on long wires.
-# Without a buffer at every branching point, the root of a small local tree drove 16 or 32 buffers, over the fanout limit of 8.
+# flow/clock_tree.tcl builds the trunk and the H-tree to eight taps, gives a clock gate a copy in each slice that holds
+# eight or more of its registers, and adds the tap and clock gate nets to CTS_ARGS, so that the tree builder makes only
+# the local trees. It characterizes its wires with the largest buffer of the list, so sg13g2_buf_16 is left out: the
+# local trees drive at most a few hundred microns of Metal2 and Metal3, and sg13g2_buf_4 drives a cluster of eight.
+# Buffers go only every 250 um and at cluster roots, which keeps the trees shallow, and flow/cts.tcl splits a root that
+# is left with more than eight loads.
 export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 250
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) -branching_point_buffers_distance 1 -repair_clock_nets
+export CTS_ARGS = -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
+                  -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -repair_clock_nets
 export PRE_CTS_TCL = $(FBRX_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FBRX_FLOW)/cts.tcl

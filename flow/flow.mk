@@ -19,7 +19,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.sum flow/config.mk $(SDC_FILES) flow/outline.
 PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk $(SDC_FILES) flow/pins_free.tcl flow/pins.tcl flow/after_global_place.tcl \
                flow/reset_place.tcl flow/scan_stitch.tcl flow/pin_buffers.tcl flow/supplies.tcl
 CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk $(SDC_FILES) flow/clock_tree.tcl flow/cts.tcl flow/clock_targets.tcl flow/clock_arrival.tcl
-ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/route_ready.tcl flow/supplies.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/route_ready.tcl flow/rc.tcl flow/supplies.tcl
 FINAL_INPUTS = $(STAMPS)/route.sum flow/config.mk
 
 .PHONY: synth floorplan place cts route final layout flow-report stage-report check-floorplan check-floorplan-fails ci-flow

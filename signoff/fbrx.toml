@@ -80,3 +80,8 @@ max = 3600507
 figure = "core_area_um2"
 min = 3424701
 max = 3424702
+
+# release 1.1: power in the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 45
