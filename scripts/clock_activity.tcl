@@ -40,12 +40,20 @@ proc timer_pin {inst pin} {
 }
 
 # RTL instance of a clock gate cell, whose netlist name ends in the wrapper's cell
+# The clock tree stage copies a gate for its registers in another slice as <wrapper>/u_cell_<slice>, with the
+# original's enable; such a copy takes its original's measured duty where the original is a clock gate too.
 proc gate_instance {inst} {
     set name [string map {\\ ""} [$inst getName]]
-    if {![regexp {^(.*)/u_cell$} $name -> wrapper]} {
-        error "clock gate $name is not the cell of an fbrx_clock_gate"
+    if {[regexp {^(.*)/u_cell$} $name -> wrapper]} {
+        return [string map {/ .} $wrapper]
     }
-    return [string map {/ .} $wrapper]
+    if {[regexp {^(.*)_[0-9]+$} [$inst getName] -> original_name] && [regexp {^(.*)/u_cell_[0-9]+$} $name -> wrapper]} {
+        set original [[ord::get_db_block] findInst $original_name]
+        if {$original ne "NULL" && [[$original getMaster] getName] eq [[$inst getMaster] getName]} {
+            return [string map {/ .} $wrapper]
+        }
+    }
+    error "clock gate $name is not the cell of an fbrx_clock_gate"
 }
 
 # Sets the activity of every pin on clk and ring_clk and on the nets their buffers, inverters, delay cells and gates
