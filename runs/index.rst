@@ -223,3 +223,21 @@ Every run that decided something has a record in this folder. Slack is at the sl
      - 0
      - 1,013,466
      - Sign-off of route-5; Release 1.0
+   * - 1.1 at global route
+     - global route
+     - +0.776
+     - 0
+     - +0.072
+     - 0
+     -
+     -
+     - Release 1.1: clock power recovery
+   * - 1.1 after make eco, sign-off with --record (a44e90b flow, empty build)
+     - GDS
+     - +0.750
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 941,170
+     - Release 1.1: clock power recovery

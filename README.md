@@ -6,7 +6,7 @@ fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-sta
 
 The picture shows the signed-off layout, route-5 after the scripted ECO (make eco draws it with flow/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. clk enters on the east edge, and its trunk runs to the middle of the registers, where an H-tree feeds eight taps along the block.
 
-**Status: signed off, release 1.0.** Route-5, the layout with the designed clock distribution after the scripted ECO, passes the sign-off command with the release bars: make signoff SIGNOFF_RELEASE=--release on a clean checkout of commit 00a34c1 gave SIGNOFF PASS (30 checks passed, none pending, the record check comparing with runs/signoff.csv), every own check passing, and the hand-off views built, checked and compared with flat timing. signoff/pending is empty. Commit 00a34c1 is release 1.0 (Release 1.0 below).
+**Status: release 1.0 signed off; release 1.1 built and signed off, its release run open.** Release 1.1 (Release 1.1 below) changes only the flow's clock distribution and route stage. Its layout, built from an empty build folder, passes the sign-off command (SIGNOFF PASS, 29 checks, run with --record, which renewed runs/signoff.csv) and every own check, at 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. The run with the release bars from a clean checkout had not finished when this was written. Commit 00a34c1 is release 1.0.
 
 ## RTL freeze
 
@@ -38,6 +38,15 @@ Figures are from the release run: make signoff SIGNOFF_RELEASE=--release on a cl
 | cells | planned about 47,000 at three lanes, at most 66,000 | 47,060 logic cells at synthesis without ABC buffers and ties, 60,386 cells placed and routed without fill | release run, 00a34c1 |
 | rtl check | every compare point proved | no retimed register; 460 of 21,472 compare points undecided (448 multiplier product bits and 12 bits behind them), checked on 20,000 random cycles | release run, 00a34c1 |
 | coverage, mutants | (reported) | 99.9% of lines, 99.3% of branches; 90% of mutants and 95% of control mutants caught, four survivors explained in the verification plan (Surviving mutants) | release run, 00a34c1 |
+
+## Releases
+
+| release | commit | what changed for the chip team |
+|---|---|---|
+| 1.0 | 00a34c1 | first hand-off |
+| 1.1 | 5a4a2b3 and later records (release run open) | same outline, pins, layers and TopMetal1 straps; antenna figures of 90 pins changed (run the chip's antenna check again); clk insertion 2.65 ns mean at the slow corner instead of 3.98 ns, so the chip's clock balance and the timing models must be taken anew; power 41.2 mW instead of 53.2 mW |
+
+Figures of 1.1 are in runs (Release 1.1: clock power recovery): setup +0.750 ns, hold +0.056 ns fast, core skew 0.397 ns, clock pin slew 137.7 ps, clock network 12.5 mW, 691 hold buffers.
 
 ## Release 1.0
 
@@ -103,3 +112,4 @@ make views writes them into build/views (Integration notes, Hand-off views):
 - In the rtl check, 460 of 21,472 compare points (448 multiplier product bits and 12 bits behind them) rest on random cycles rather than a proof, because the solver does not settle the Booth multipliers within its limits. The check passes with that note.
 - IR drop is signed off with each supply held ideal along its 50 TopMetal1 straps, the sign-off command's default for a block. A partial run with point feeds where a TopMetal2 grid with stripes every 100 um would cross the straps gave 2.02 mV on VDD and 1.46 mV on VSS (Sign-off of route-5); the chip's real grid has not been modelled. DRC density was not checked by the command, and the block leaves fill to the chip.
 - Four mutants survive. The verification plan gives for each why no port-visible behaviour that the specification defines can show it.
+- Release 1.1: the release run from a clean checkout has not finished; the clock pin slew aim of 135 ps is missed (137.7 ps); the global route estimate and the extraction differ by more than 0.1 ns on the worst 200 endpoints (runs, Global route against extraction); the route stage's 0.75 ns transition limit does not reach the stage's SDC; the integration notes and the README's targets table and picture still show release 1.0.
