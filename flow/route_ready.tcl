@@ -2,8 +2,9 @@
 # Sign-off extraction of route-5 found single long nets with up to 1.4 times the capacitance that the global route
 # estimates, from coupling to their own and neighbouring wires. Behind a weak driver with a slow edge, such a net cost
 # 0.55 ns more than estimated. Edges are therefore held to 0.75 ns, well under the library's 2.5 ns, and setup is
-# repaired to a margin that covers the rest of the difference between the estimate and the extraction. The limit is
-# written into the stage's SDC, so the later stages of the flow keep it, while sign-off holds the library's limits.
+# repaired to a margin that covers the rest of the difference between the estimate and the extraction. The limit
+# binds only this stage's repair: it is not written into the stage's SDC, so detailed routing, the ECO and sign-off
+# hold the library's limits, and a net can leave the routed layout with an edge above 0.75 ns.
 source [file dirname [info script]]/rc.tcl
 set transition_limit 0.75
 set setup_margin 0.3
