@@ -16,3 +16,21 @@ eco: layout
 	           cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc'
 	@grep -E "^(before|after|cells added|port buffers|pins over|clock padding|endpoints left|nets whose)" $(FLOW_WORK)/logs/ihp-sg13g2/fbrx/eco/6_eco.log
 	@QT_QPA_PLATFORM=offscreen $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
+
+# the flow's setup estimate at global route against the extraction of the routed base layout, which the ECO makes
+# before its edits, on the extraction's worst endpoints at the slow corner (runs, Global route against extraction)
+CORRELATION_WORK = $(FLOW_WORK)/correlation
+CORRELATION_COUNT ?= 200
+ENDPOINT_SLACK = $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/endpoint_slack.tcl
+
+.PHONY: correlation
+
+correlation: eco
+	@mkdir -p $(CORRELATION_WORK)
+	@FBRX_SLACK_DB=5_1_grt.odb FBRX_SLACK_SPEF= FBRX_SLACK_OUT=$(CORRELATION_WORK)/estimate.tsv \
+	    FBRX_SLACK_COUNT=3000 $(ENDPOINT_SLACK) RUN_LOG_NAME_STEM=slack_estimate | grep "^endpoint slack"
+	@FBRX_SLACK_DB=6_final.odb FBRX_SLACK_SPEF=$(FLOW_WORK)/objects/ihp-sg13g2/fbrx/eco/eco_before_slow.spef \
+	    FBRX_SLACK_OUT=$(CORRELATION_WORK)/extraction.tsv FBRX_SLACK_COUNT=$(CORRELATION_COUNT) \
+	    $(ENDPOINT_SLACK) RUN_LOG_NAME_STEM=slack_extraction | grep "^endpoint slack"
+	@python3 -B scripts/endpoint_compare.py $(CORRELATION_WORK)/estimate.tsv $(CORRELATION_WORK)/extraction.tsv \
+	    --count $(CORRELATION_COUNT)

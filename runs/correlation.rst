@@ -206,4 +206,22 @@ The worst paths do not agree within 0.1 ns. Half of the 200 endpoints, the worst
 
 The route stage holds edges to 0.75 ns. On the estimate the largest edge is 0.83 ns (gen_lane[1].u_lane/bank_write_data[38]) and 9 nets are over the limit. The extraction puts its largest at 1.06 ns (u_regs/mem_req_address[6]) and 79 nets over 0.75 ns. Both counts include nets at the ports. Neither SDC holds the 0.75 ns limit, so it was set again for these counts.
 
-The endpoints were not compared against the extraction that the ECO reads before its edits, which has the same netlist as the global route database and reads +0.825 ns. The fast corner, the hold figures and the shift mode were not timed. The flow's hold WNS of +0.072 ns comes from the fast corner, while the slow corner alone gives +0.254 ns on the estimate. The routes that the antenna repair put on higher layers as jumpers were not in the new global route, which found 26 pins over 0.75 ns where the flow found 10.
+The first comparison above set the global route database against the extraction after the ECO's edits. A second one, make correlation (flow/endpoint_slack.tcl and scripts/endpoint_compare.py), sets it against the extraction that the ECO makes of the routed base layout before its edits, which has the global route database's netlist. It ran on the layout of the 1.1 release run (clean checkout of 54bc9a4): the global route database routed again with the route stage's layer adjustments and timed on flow/rc.tcl (setup WNS +0.774 ns, against +0.776 ns in the flow's own report), and the routed base layout with its extraction at the slow corner (+0.825 ns, as in the ECO's report before its edits), both in the func mode with only the slow corner loaded.
+
+::
+
+    worst 200 setup endpoints of the extraction: slack +0.825 to +1.196 ns
+    same startpoint on the estimate: 200 of 200
+    estimate minus extraction, mean (range) in ns:
+      slack                      +0.081 (-0.325 to +0.307)
+      arrival at the startpoint  -0.003 (-0.062 to +0.044)
+      data path                  -0.066 (-0.254 to +0.311)
+      capture clock              +0.010 (-0.038 to +0.049)
+    endpoints more than 0.1 ns apart: 89 of 200
+
+The worst slack agrees within 0.051 ns (+0.774 against +0.825 ns) and the clocks within 0.06 ns, but the endpoints spread to 0.3 ns either way, and 89 of the 200 are more than 0.1 ns apart. The two ends of the spread were traced stage by stage on the same path in both sessions: the extraction's worst path to each endpoint by FBRX_SLACK_DETAIL of flow/endpoint_slack.tcl, and the estimate through every pin of that path by report_checks in a one-off session that is not committed:
+
+- u_pilot/u_cordic/x[33] from u_pilot/u_cordic/iteration[1], 48 stages of short nets: the estimate reads 0.325 ns less slack. Every stage is 0.004 to 0.01 ns slower on the estimate, where most nets carry about 0.001 pF more than extracted (one net of an sg13g2_nand2b_1 0.021 pF against 0.015 pF), and the data path sums to 10.893 against 10.594 ns.
+- u_intake/gen_fifo[1].gen_entry[6].value[39] from u_intake/write_stream[2], 28 stages: the estimate reads 0.307 ns more slack. Four long nets hold most of it: behind an sg13g2_a21oi_1 0.031 pF on the estimate against 0.046 pF extracted (0.349 against 0.450 ns), behind an sg13g2_nand2b_1 0.026 against 0.030 pF, behind an sg13g2_xnor2_1 0.018 against 0.023 pF and behind an sg13g2_buf_4 0.039 against 0.048 pF. The 0.75 ns transition limit of the route stage does not bind on them (their edges stay under 0.45 ns).
+
+So the layer RC that flow/rc.tcl fits per layer estimates short nets about 10% high and long nets up to a third low, where coupling to neighbouring wires adds capacitance that the estimate does not see. No single value per layer makes both agree within 0.1 ns, and the flow's estimator takes no term that grows with a net's length or its neighbours. The worst paths of 1.1 therefore do not agree within 0.1 ns at the endpoint level. The route stage repairs setup to a 0.3 ns margin, about the size of the largest optimistic difference found here (0.307 ns). A fit by net length, or a repair step on the extraction ahead of the ECO, was not tried. The fast corner, hold and the shift mode were not compared.
