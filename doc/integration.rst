@@ -3,7 +3,7 @@ Integration notes
 
 The chip has two fbrx slices, one for each sector. Each slice takes the samples of its sector's 24 streams from the down-converter on its north edge and sends subcarrier results to the equalizer and turbo decoder on its south edge. Both slices sit on the configuration ring, which enters and leaves on the west edge, and clock and test enter on the east edge. A slice is one flat IHP SG13G2 block of 3,794.88 x 948.78 um with six SRAMs. Its signals are routed on Metal1 to Metal5, its supply straps are on TopMetal1, and TopMetal2 over the block belongs to the chip.
 
-Figures marked route-5 were measured on the signed-off layout of release 1.0: the routed database of run route-5 after the scripted ECO (Sign-off of route-5, Release 1.0). They must be measured again on any later layout.
+Figures marked 1.1 were measured on the signed-off layout of release 1.1: the routed database after the scripted ECO, built by the release run of 1.1 from a clean checkout with an empty build folder (runs, Release 1.1: clock power recovery). Figures marked route-5 were measured on the layout of release 1.0 (Sign-off of route-5, Release 1.0) and were not measured again on 1.1. Every figure must be measured again on any later layout.
 
 Stream numbering
 ----------------
@@ -44,7 +44,7 @@ Results before the applied symbol, and the estimates of a burst that a reset cut
 Pins
 ----
 
-Positions are pin centres in um from the lower left corner of the block, along the edge named. Pins on Metal2 are 0.20 um wide and 0.72 um deep, and pins on Metal3 are 0.72 um deep and 0.20 um wide. The positions are those of route-5, and the pin placement script sets their order and side.
+Positions are pin centres in um from the lower left corner of the block, along the edge named. Pins on Metal2 are 0.20 um wide and 0.72 um deep, and pins on Metal3 are 0.72 um deep and 0.20 um wide. The positions are those of route-5, and the pin placement script sets their order and side. The abstract of 1.1 has the same pins, layers and shapes as that of 1.0 (runs, Release 1.1: clock power recovery, Abstract).
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ Clocks
 
 clk enters on the east edge and drives a trunk along the logic band above the banks. ring_clk enters on the west edge beside the ring ports. The two clocks are asynchronous. Every path between them ends on the first stage of a two-flop synchronizer or starts at a held register that is stable while its handshake is synchronized, so the chip may run them from unrelated sources and must time them as asynchronous clock groups. In the func mode clk has a period of 9.708 ns (103 MHz) and ring_clk one of 40 ns. In the shift mode both run at 40 ns (25 MHz).
 
-Insertion delays below are measured from the clock pin to the clock pins of the registers by make clock-report on route-5, with the flow's parasitics and the 5% late derate of the constraints on every arrival. The spread is the latest arrival less the earliest. The timing models carry nominal extremes, without derate, as their min_clock_tree_path and max_clock_tree_path arcs (clk: 3.456 to 4.020 ns slow, 2.202 to 2.535 ns typical, 1.505 to 1.725 ns fast), which a chip's clock tree can balance against.
+Insertion delays below are measured from the clock pin to the clock pins of the registers by make clock-report on 1.1, with the flow's extraction and the 5% late derate of the constraints on every arrival. The spread is the latest arrival less the earliest. The timing models carry nominal extremes, without derate, as their min_clock_tree_path and max_clock_tree_path arcs (clk, rising edge: 2.164 to 2.544 ns slow, 1.390 to 1.620 ns typical, 0.949 to 1.107 ns fast; 1.1), which a chip's clock tree can balance against. Release 1.0 reached its registers 1.3 ns later at the slow corner (mean 3.979 ns on route-5), so a chip balanced to the 1.0 models must take the 1.1 models and balance again.
 
 .. list-table::
    :header-rows: 1
@@ -172,25 +172,25 @@ Insertion delays below are measured from the clock pin to the clock pins of the 
      - ring_clk, 90 flip-flops
      - ring_clk spread
    * - slow
-     - 3.703 to 4.275 ns, mean 3.979
-     - 0.572 ns
-     - 3.774 to 4.082 ns
-     - 1.453 to 1.571 ns
-     - 0.118 ns
+     - 2.444 to 2.841 ns, mean 2.654
+     - 0.397 ns
+     - 2.592 to 2.746 ns
+     - 1.038 to 1.163 ns
+     - 0.124 ns
    * - typical
-     - 2.395 to 2.746 ns, mean 2.568
-     - 0.350 ns
-     - 2.442 to 2.620 ns
-     - 0.926 to 1.004 ns
+     - 1.603 to 1.845 ns, mean 1.732
+     - 0.242 ns
+     - 1.702 to 1.787 ns
+     - 0.665 to 0.743 ns
      - 0.078 ns
    * - fast
-     - 1.668 to 1.896 ns, mean 1.786
-     - 0.228 ns
-     - 1.704 to 1.823 ns
-     - 0.642 to 0.696 ns
-     - 0.054 ns
+     - 1.117 to 1.283 ns, mean 1.199
+     - 0.166 ns
+     - 1.173 to 1.235 ns
+     - 0.455 to 0.510 ns
+     - 0.055 ns
 
-The block's target for the clk spread is 0.6 ns (Requirements, Targets), which route-5 meets at every corner; the sign-off command's own figure at the slow corner is 0.565 ns. Port timing does not depend on the spread, because the port budgets count from the mean arrival and the models carry each port's own registers.
+The block's target for the clk spread is 0.6 ns (Requirements, Targets), which 1.1 meets at every corner; the sign-off command's own figure at the slow corner is 0.380 ns. Port timing does not depend on the spread, because the port budgets count from the mean arrival and the models carry each port's own registers.
 
 Power
 -----
@@ -211,26 +211,28 @@ The block's supply pins are TopMetal1 straps that run north to south over the fu
    * - first VDD strap, centre
      - x = 69.16 um, 37.8 um east of each VSS strap
    * - straps of each net
-     - 50 (route-5), the last VDD strap centred at x = 3,773.56 um
+     - 50 (1.1, as on route-5), the last VDD strap centred at x = 3,773.56 um
    * - nominal supply
      - 1.2 V
 
-The static drop limit of 3% on each rail is shared between the block and the chip, because their drops add. The sign-off command computes the block's own drop with every strap fed as an ideal source. The rest of the 36 mV (3% of 1.2 V) is the budget of the chip's grid, bumps and package, measured at the straps. The block drew 53.2 mW at the typical corner in the workload run on route-5.
+The static drop limit of 3% on each rail is shared between the block and the chip, because their drops add. The sign-off command computes the block's own drop with every strap fed as an ideal source. The rest of the 36 mV (3% of 1.2 V) is the budget of the chip's grid, bumps and package, measured at the straps. The block drew 41.2 mW at the typical corner in the workload run on 1.1 (53.2 mW on route-5), 12.5 mW of it in the clock network.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's drop (route-5)
+     - block's drop (1.1)
      - left to the chip
    * - VDD
-     - 1.80 mV (0.15%)
-     - 34.2 mV (2.85%)
+     - 0.84 mV (0.07%)
+     - 35.2 mV (2.93%)
    * - VSS
-     - 1.34 mV (0.11%)
-     - 34.7 mV (2.89%)
+     - 0.81 mV (0.07%)
+     - 35.2 mV (2.93%)
 
-With point feeds only where a TopMetal2 grid of stripes every 100 um, alternating VDD and VSS, crosses the straps, the block's drop was 2.02 mV on VDD and 1.46 mV on VSS (route-5, Sign-off of route-5), so the straps add about 0.2 mV at that pitch. A chip grid with a coarser TopMetal2 pitch should be checked the same way with its own crossings.
+On route-5 (release 1.0, 53.2 mW) the drops were 1.80 mV on VDD and 1.34 mV on VSS.
+
+With point feeds only where a TopMetal2 grid of stripes every 100 um, alternating VDD and VSS, crosses the straps, the block's drop was 0.96 mV on VDD and 0.86 mV on VSS (1.1, signoff run --only power,ir with a copy of the configuration that names those points; runs, Release 1.1: clock power recovery), so the straps add about 0.1 mV at that pitch (route-5: 2.02 and 1.46 mV). A chip grid with a coarser TopMetal2 pitch should be checked the same way with its own crossings.
 
 Scan
 ----
@@ -243,7 +245,7 @@ Every flip-flop of the block is on one of eight scan chains. Chain k runs from s
    * - chains
      - ports
      - clock
-     - flip-flops (route-5)
+     - flip-flops (1.1)
    * - 0 to 6
      - scan_in[6:0], scan_out[6:0]
      - clk
@@ -262,7 +264,7 @@ For shifting, scan_en and test_mode are held at 1 and both clocks run at up to 2
 Fill and density
 ----------------
 
-The block's rows are filled with sg13g2_fill_1 to sg13g2_fill_8 cells (114,554 on route-5) and hold no decap cells. The block has no Activ, GatPoly or metal fill shapes, and the sign-off DRC did not check density. The chip's fill must therefore cover the block's area on the merged layout, on every layer that the kit's rules hold to a density, and the chip's density check is the first that includes the block. The abstract blocks Metal1 to TopMetal1 over the whole block, so a fill step that reads only the abstract leaves the block empty. Fill must be placed from the block's layout, at the kit's spacing from its shapes.
+The block's rows are filled with sg13g2_fill_1 to sg13g2_fill_8 cells (121,333 on 1.1) and hold no decap cells. The block has no Activ, GatPoly or metal fill shapes, and the sign-off DRC did not check density. The chip's fill must therefore cover the block's area on the merged layout, on every layer that the kit's rules hold to a density, and the chip's density check is the first that includes the block. The abstract blocks Metal1 to TopMetal1 over the whole block, so a fill step that reads only the abstract leaves the block empty. Fill must be placed from the block's layout, at the kit's spacing from its shapes.
 
 Model
 -----
@@ -319,14 +321,14 @@ make views-compare times every port of the block twice in OpenSTA, at each corne
      - ports compared
      - inputs, largest difference
      - outputs, largest difference
-   * - slow, typical, fast, func (route-5)
+   * - slow, typical, fast, func (1.1)
      - 145
      - 0.000 ns
-     - 0.006 ns (ring_out_data[0] slow and fast, ring_out_data[2] typical)
-   * - slow, typical, fast, shift (route-5)
+     - 0.007 ns (ring_out_data[2], fast)
+   * - slow, typical, fast, shift (1.1)
      - 147
      - 0.000 ns
-     - 0.006 ns (ring_out_data[0] slow and fast, ring_out_data[2] typical)
+     - 0.007 ns (ring_out_data[2], fast)
 
 Each model is written in an openroad session with only its corner loaded. With several corners loaded, the fast model took the slow corner's clock-to-output, which hides hold misses at the chip.
 
@@ -338,12 +340,12 @@ There is one model for each corner and mode, because write_timing_model times on
 Antenna figures
 ~~~~~~~~~~~~~~~
 
-Each signal pin of the abstract carries the antenna figures of what its net reaches inside the block, summed over the cells on the port's net from the cell LEF that the flow uses. ANTENNAGATEAREA is the gate area of the cell inputs on the net (the buffer or hold cell beside each input port). ANTENNADIFFAREA is the diffusion area of the driving cell's output on each output, and of the antenna diode that the flow put on eleven inputs (ring_in_data, ring_in_frame, ring_rst_n and, on route-5, scan_en). ANTENNAPARTIALMETALAREA gives the metal of the net's wire and pin shapes inside the block for each layer, where overlapping wire segments count twice, which errs on the safe side. Cut areas are left out. The four unread sample bits (s_axis_tdata[15:14] and s_axis_tdata[31:30]) reach no gate and have no gate area.
+Each signal pin of the abstract carries the antenna figures of what its net reaches inside the block, summed over the cells on the port's net from the cell LEF that the flow uses. ANTENNAGATEAREA is the gate area of the cell inputs on the net (the buffer or hold cell beside each input port). ANTENNADIFFAREA is the diffusion area of the driving cell's output on each output, and of the antenna diode that the flow put on ten inputs (ring_in_data, ring_in_frame and ring_rst_n; on route-5 scan_en had one too). ANTENNAPARTIALMETALAREA gives the metal of the net's wire and pin shapes inside the block for each layer, where overlapping wire segments count twice, which errs on the safe side. Cut areas are left out. The four unread sample bits (s_axis_tdata[15:14] and s_axis_tdata[31:30]) reach no gate and have no gate area.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (route-5)
+   * - figure (1.1)
      - pins
      - range
    * - ANTENNAGATEAREA
@@ -351,16 +353,18 @@ Each signal pin of the abstract carries the antenna figures of what its net reac
      - 0.1092 to 1.4508 um2
    * - ANTENNADIFFAREA
      - 92 outputs
-     - 0.7086 to 1.4136 um2
+     - 0.7068 to 2.8272 um2
    * - ANTENNADIFFAREA
-     - 11 inputs with a diode
+     - 10 inputs with a diode
      - 2.0154 um2
    * - ANTENNAPARTIALMETALAREA
      - 63 inputs
-     - 0.144 to 263.996 um2
+     - 0.144 to 264.996 um2
    * - ANTENNAPARTIALMETALAREA
      - 92 outputs
-     - 4.004 to 248.052 um2
+     - 4.004 to 243.820 um2
+
+The figures of 90 pins differ from those of release 1.0, so the chip's antenna check must be run again with the 1.1 abstract.
 
 Names in the netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -241,3 +241,21 @@ Every run that decided something has a record in this folder. Slack is at the sl
      - 0
      - 941,170
      - Release 1.1: clock power recovery
+   * - 1.1 release run (make signoff SIGNOFF_RELEASE=--release, clean checkout of 54bc9a4, empty build)
+     - GDS
+     - +0.750
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 941,170
+     - Release 1.1: clock power recovery
+   * - 1.1 global route against the extraction before the ECO (make correlation on the release run's layout)
+     - global route
+     - +0.774
+     - 0
+     -
+     - 0
+     -
+     -
+     - Global route against extraction

@@ -4,9 +4,9 @@ fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-sta
 
 ![routed layout](doc/layout.png)
 
-The picture shows the signed-off layout, route-5 after the scripted ECO (make eco draws it with flow/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. clk enters on the east edge, and its trunk runs to the middle of the registers, where an H-tree feeds eight taps along the block.
+The picture shows the signed-off layout of release 1.1 after the scripted ECO (make eco draws it with flow/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. clk enters on the east edge, and its trunk runs to the middle of the registers, where an H-tree feeds eight taps along the block.
 
-**Status: release 1.0 signed off; release 1.1 built and signed off, its release run open.** Release 1.1 (Release 1.1 below) changes only the flow's clock distribution and route stage. Its layout, built from an empty build folder, passes the sign-off command (SIGNOFF PASS, 29 checks, run with --record, which renewed runs/signoff.csv) and every own check, at 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. The run with the release bars from a clean checkout had not finished when this was written. Commit 00a34c1 is release 1.0.
+**Status: release 1.1 signed off with the release bars.** A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
 
 ## RTL freeze
 
@@ -14,43 +14,47 @@ The RTL is frozen. Its last change is commit 1da06d1, and route-3, route-4 and r
 
 ## Targets
 
-Figures are from the release run: make signoff SIGNOFF_RELEASE=--release on a clean checkout of commit 00a34c1, which signed off the ECO result of route-5 (runs, Release 1.0, and Sign-off of route-5), unless another run is named.
+Figures are from the release run of 1.1: make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14 on a clean checkout of commit 54bc9a4 with an empty build folder, which signed off the ECO result of its own layout (runs, Release 1.1: clock power recovery), unless another run is named.
 
 | target (Requirements) | limit | measured | run, commit |
 |---|---|---|---|
-| clock, setup | 9.708 ns (103 MHz), slow corner, 5% OCV, 0.3 ns uncertainty | +0.318 ns worst slack in func (at the enable of a clock gate in the intake), +8.648 ns in shift | release run, 00a34c1 |
-| hold | 0 ns at every corner, 0.05 ns uncertainty | +0.032 ns fast, +0.049 ns typical, +0.047 ns slow | release run, 00a34c1 |
-| slew, capacitance, fanout | Liberty limits, fanout 8 on clocks too | no pin over its limit; every port buffered; no clock net over 8 loads (antenna diodes aside) | release run, 00a34c1 |
-| clock pin slew | 150 ps at the typical corner | 145 ps worst (u_coef/result_ref[7]) | release run, 00a34c1 |
-| core skew | 0.6 ns | 0.572 ns on the flow's extraction with the 5% derate (scripts/clock_skew.tcl); 0.565 ns on the sign-off command's figure; 0.350 ns typical, 0.228 ns fast | make clock-report in the release run |
-| SRAM clock (DR5) | A_CLK lags its capture registers by at most 0.3 ns | 0.020 ns worst lag | scripts/sram_clock.tcl in the release run |
+| clock, setup | 9.708 ns (103 MHz), slow corner, 5% OCV, 0.3 ns uncertainty | +0.750 ns worst slack in func (+2.726 typical, +3.221 fast), +8.557 ns in shift | release run, 54bc9a4 |
+| hold | 0 ns at every corner, 0.05 ns uncertainty | +0.056 ns fast, +0.105 ns typical, +0.194 ns slow | release run, 54bc9a4 |
+| slew, capacitance, fanout | Liberty limits, fanout 8 on clocks too | no pin over its limit; every port buffered; no clock net over 8 loads (antenna diodes aside) | release run, 54bc9a4 |
+| clock pin slew | 150 ps at the typical corner | 137.7 ps worst (gen_lane[0].u_lane/frozen, behind a padding sg13g2_buf_2 250 um away) | release run, 54bc9a4 |
+| core skew | 0.6 ns | 0.397 ns on the flow's extraction with the 5% derate (scripts/clock_skew.tcl); 0.380 ns on the sign-off command's figure; 0.242 ns typical, 0.166 ns fast | make clock-report in the release run |
+| SRAM clock (DR5) | A_CLK lags its capture registers by at most 0.3 ns | 0.032 ns worst lag | scripts/sram_clock.tcl in the release run |
 | throughput | 24,000 cycles for one symbol of all streams | 20,951 cycles at N = 48; 23,361 in the worst mix with the burst trailer | bench runs workload and mixed48 |
 | backpressure | results bit-identical with random ready | bit-identical over five symbols of all 24 streams | bench run workload, random ready |
 | starting utilization | 53% | 52.94% of the core at the synthesized area, outline 4.000 : 1 | scripts/utilization.tcl in the release run |
 | clock gating | at least 85% of flip-flops | 98.6% of flip-flops behind a clock gate | scripts/gating_share.tcl in the release run |
 | scan | every flip-flop on a chain, shifted at 25 MHz | 6,515 of 6,515 flip-flops shifted through the eight chains | scripts/scan_shift.py in the release run |
 | reset | no control output unknown after reset | none in 1,500 cycles (Icarus, four-state) | scripts/reset_xcheck.py in the release run |
-| port budgets | samples in 4.4 ns, ready 5.3 ns, results 3.9 ns, ring 16 ns | met in both modes at every corner (port skew 0.303 ns) | release run, 00a34c1 |
-| power | (reported) | 53.2 mW at the typical corner in the workload, 24.5 mW of it in the clock network | release run, 00a34c1 |
-| static IR drop | 3% per rail | 1.80 mV (0.15%), fed over the 50 TopMetal1 straps of each net | release run, 00a34c1 |
-| DRC, LVS | no violation, no waiver | 0 DRC violations in 590 rules of the kit's deck (density not checked, the kit's extra rules not run at this size), LVS clean with the SRAMs as black boxes | release run, 00a34c1 |
-| routing | signals on Metal1 to Metal5 | 0 router violations, 0 antenna violations, no signal above Metal5, no open or short | release run, 00a34c1 |
-| cells | planned about 47,000 at three lanes, at most 66,000 | 47,060 logic cells at synthesis without ABC buffers and ties, 60,386 cells placed and routed without fill | release run, 00a34c1 |
-| rtl check | every compare point proved | no retimed register; 460 of 21,472 compare points undecided (448 multiplier product bits and 12 bits behind them), checked on 20,000 random cycles | release run, 00a34c1 |
-| coverage, mutants | (reported) | 99.9% of lines, 99.3% of branches; 90% of mutants and 95% of control mutants caught, four survivors explained in the verification plan (Surviving mutants) | release run, 00a34c1 |
+| port budgets | samples in 4.4 ns, ready 5.3 ns, results 3.9 ns, ring 16 ns | met in both modes at every corner (port skew 0.184 ns) | release run, 54bc9a4 |
+| power | (reported); 45 mW goal of release 1.1 | 41.2 mW at the typical corner in the workload, 12.5 mW of it in the clock network (53.2 and 24.5 mW in release 1.0) | release run, 54bc9a4; make clock-report |
+| static IR drop | 3% per rail | 0.84 mV (0.07%) on VDD and 0.81 mV (0.07%) on VSS, fed over the 50 TopMetal1 straps of each net | release run, 54bc9a4 |
+| DRC, LVS | no violation, no waiver | 0 DRC violations in 590 rules of the kit's deck (density not checked, the kit's extra rules not run at this size), LVS clean with the SRAMs as black boxes | release run, 54bc9a4 |
+| routing | signals on Metal1 to Metal5 | 0 router violations, 0 antenna violations, no signal above Metal5, no open or short | release run, 54bc9a4 |
+| cells | planned about 47,000 at three lanes, at most 66,000 | 47,059 logic cells at synthesis without ABC buffers and ties, 59,594 cells placed and routed without fill | release run, 54bc9a4 |
+| rtl check | every compare point proved | no retimed register; 460 of 21,475 compare points undecided (Booth multiplier product bits and bits behind them), checked on 20,000 random cycles | release run, 54bc9a4 |
+| coverage, mutants | (reported) | 99.9% of lines, 99.3% of branches; 90% of mutants and 95% of control mutants caught, four survivors explained in the verification plan (Surviving mutants) | release run, 54bc9a4 |
 
 ## Releases
 
 | release | commit | what changed for the chip team |
 |---|---|---|
 | 1.0 | 00a34c1 | first hand-off |
-| 1.1 | 5a4a2b3 and later records (release run open) | same outline, pins, layers and TopMetal1 straps; antenna figures of 90 pins changed (run the chip's antenna check again); clk insertion 2.65 ns mean at the slow corner instead of 3.98 ns, so the chip's clock balance and the timing models must be taken anew; power 41.2 mW instead of 53.2 mW |
+| 1.1 | 54bc9a4 | same outline, pins, layers and TopMetal1 straps; antenna figures of 90 pins changed (run the chip's antenna check again); clk insertion 2.65 ns mean at the slow corner instead of 3.98 ns, so the chip's clock balance and the timing models must be taken anew; power 41.2 mW instead of 53.2 mW |
 
-Figures of 1.1 are in runs (Release 1.1: clock power recovery): setup +0.750 ns, hold +0.056 ns fast, core skew 0.397 ns, clock pin slew 137.7 ps, clock network 12.5 mW, 691 hold buffers.
+Figures of 1.1 are in the targets above and in runs (Release 1.1: clock power recovery), against 1.0's: 2,946 clock cells on clk instead of 3,642, 691 hold buffers instead of 1,076, mean insertion at the slow corner 2.654 ns instead of 3.979 ns, core skew 0.397 ns instead of 0.572 ns. The timing models, the insertion delays and the power of the integration notes are 1.1's.
+
+## Release 1.1
+
+Release 1.1 is commit 54bc9a4. It changes the flow's clock distribution and route stage, with the RTL and the testbench as in 1.0, to cut the clock network's power (runs, Release 1.1: clock power recovery). A clean checkout of it with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14, which rebuilt every stage from committed files, signed off the ECO's database with the release bars (SIGNOFF PASS, 30 checks passed, record check against runs/signoff.csv passed), ran the own checks (all passing), the clock report and make views with its check and its comparison against flat timing. For the chip team: the outline, pins, layers and TopMetal1 straps are those of 1.0; the antenna figures of 90 pins, the timing models, the clock insertion delays and the power are new.
 
 ## Release 1.0
 
-Release 1.0 is commit 00a34c1. A clean checkout of it ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14, which kept the layout and the ECO by their content stamps, ran the sign-off command with the release bars on the ECO's database (SIGNOFF PASS, 30 checks passed, record check against runs/signoff.csv passed), the own checks (all passing), the clock report and make views with its check and its comparison against flat timing (every port within 0.010 ns). The run, its verdict lines and the views it built are recorded in runs (Release 1.0). Later commits change only records and documents.
+Release 1.0 is commit 00a34c1. A clean checkout of it ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14, which kept the layout and the ECO by their content stamps, ran the sign-off command with the release bars on the ECO's database (SIGNOFF PASS, 30 checks passed, record check against runs/signoff.csv passed), the own checks (all passing), the clock report and make views with its check and its comparison against flat timing (every port within 0.010 ns). The run, its verdict lines and the views it built are recorded in runs (Release 1.0). Release 1.0 stays buildable from its commit.
 
 ## Tools
 
@@ -66,9 +70,10 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages; a stage is redone when the content of its inputs changes |
 | `make layout` | the flow to GDS, with a picture of its routed database |
 | `make eco` | the scripted ECO on the routed database (variant eco), whose result is signed off: cells with slow edges on setup paths, port buffers, pins over their limits, clock padding buffers before more than four registers, and hold, found by query on an extraction made as sign-off makes it |
-| `make checks` | the project's own checks (scan shift, reset X, skew, SRAM clock, gating share, utilization) |
+| `make checks` | the project's own checks (scan shift, reset X, skew, SRAM clock, gating share, clock network power, utilization) |
 | `make checks-fail` | shows each own check failing on its bad input |
-| `make clock-report` | insertion delay, core and lane skew, SRAM and ring_clk arrivals at every corner, and the clock network's cells |
+| `make clock-report` | insertion delay, core and lane skew, SRAM and ring_clk arrivals at every corner, and the clock network's cells and power |
+| `make correlation` | the flow's setup estimate at global route against the extraction of the routed base layout, on the extraction's worst 200 endpoints |
 | `make views`, `make views-check-fails` | the hand-off views in build/views and their check failing on a bad copy |
 | `make views-compare`, `make views-compare-fails` | the timing models against flat timing of the netlist with its parasitics, port by port, and the nominal model failing that comparison |
 | `make signoff` | the layout, the ECO, the whole sign-off run on the ECO's result, the own checks, the clock report and the hand-off views with their comparison; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, and `SIGNOFF_RELEASE=--release` holds the run to the release bars |
@@ -105,11 +110,10 @@ make views writes them into build/views (Integration notes, Hand-off views):
 
 ## Open items
 
-- Core skew passes at 0.572 ns, above the aim of 0.5 ns. The earliest registers are lane 2's, whose branch comes out earlier after routing (0.447 ns on placement estimates at the clock tree stage), and the latest are in u_intake/gen_fifo[1].
-- Clock pin slew passes with 5 ps to spare: 145 ps at u_coef/result_ref[7], the only register of its leaf net that lies 800 um from the buffer that drives it.
-- The insertion delay is 3.98 ns (mean at the slow corner, route-3: 2.74 ns), the clock network has 3,642 cells on clk (804 of them padding), and it takes 24.5 of the 53.2 mW.
-- The flow's estimate at global route gave +0.198 ns of setup slack, but the extraction of the routed base layout found seven clock gate enables in the intake at -0.255 ns. The ECO mends them by sizing five cells on the extraction (+0.318 ns); the cell at their root, an sg13g2_a22oi_1 with eight loads, has no larger size in the library, so the base layout alone does not meet setup.
-- In the rtl check, 460 of 21,472 compare points (448 multiplier product bits and 12 bits behind them) rest on random cycles rather than a proof, because the solver does not settle the Booth multipliers within its limits. The check passes with that note.
-- IR drop is signed off with each supply held ideal along its 50 TopMetal1 straps, the sign-off command's default for a block. A partial run with point feeds where a TopMetal2 grid with stripes every 100 um would cross the straps gave 2.02 mV on VDD and 1.46 mV on VSS (Sign-off of route-5); the chip's real grid has not been modelled. DRC density was not checked by the command, and the block leaves fill to the chip.
+- Clock pin slew passes at 137.7 ps but misses release 1.1's aim of 135 ps. The two worst pins (gen_lane[0].u_lane/frozen and u_regs/u_sync_request/meta) hang on one padding sg13g2_buf_2 of the clock tree stage, 244 and 255 um away from it; the next ones (130 ps) are lane 2 registers that a gated tree's sg13g2_buf_8 reaches over 600 um.
+- The flow's estimate at global route and the extraction do not agree within 0.1 ns on the worst 200 setup endpoints: the worst slack agrees within 0.051 ns, but 89 endpoints are more than 0.1 ns apart, either way by up to 0.33 ns. The estimate reads short nets about 10% high and long nets up to a third low (runs, Global route against extraction, Release 1.1). The base layout meets setup without the ECO (+0.825 ns).
+- The route stage's 0.75 ns transition limit binds only its own repair; the extraction of 1.1 has 79 nets with edges over 0.75 ns, all within the library's limits.
+- In the rtl check, 460 of 21,475 compare points (Booth multiplier product bits and bits behind them) rest on random cycles rather than a proof, because the solver does not settle the Booth multipliers within its limits. The check passes with that note.
+- IR drop is signed off with each supply held ideal along its 50 TopMetal1 straps, the sign-off command's default for a block. A partial run with point feeds where a TopMetal2 grid with stripes every 100 um would cross the straps gave 0.96 mV on VDD and 0.86 mV on VSS on the 1.1 layout (runs, Release 1.1: clock power recovery). The chip's real grid has not been modelled. DRC density was not checked by the command, and the block leaves fill to the chip.
 - Four mutants survive. The verification plan gives for each why no port-visible behaviour that the specification defines can show it.
-- Release 1.1: the release run from a clean checkout has not finished; the clock pin slew aim of 135 ps is missed (137.7 ps); the global route estimate and the extraction differ by more than 0.1 ns on the worst 200 endpoints (runs, Global route against extraction); the route stage's 0.75 ns transition limit does not reach the stage's SDC; the integration notes and the README's targets table and picture still show release 1.0.
+- The antenna figures of 90 abstract pins changed from 1.0 to 1.1, so the chip's antenna check must be run again with the 1.1 abstract.
