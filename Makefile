@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/views.mk
 include flow/eco.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: ci bench function early signoff picture
 
@@ -23,7 +24,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS)
 
 # what CI runs on every landing
-ci: model-check function ci-flow early check-utilization check-scan
+ci: model-check function eco-bench ci-flow early check-utilization check-scan
 
 # the one level from a clean checkout to GDS, the scripted ECO, the whole sign-off of its result, the project's own
 # checks, the clock report and the hand-off views with their comparison against flat timing

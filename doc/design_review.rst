@@ -57,3 +57,33 @@ The plan was reviewed against the requirements alone, before design work, by wor
      - medium
      - Staged registers, the next symbol index included, apply at the symbol start that makes SYMBOL_COUNT equal to APPLY.count, a count of accepted starts that a stall cannot move.
      - run ringstall: a configuration armed two starts ahead while ready is held low, results equal to the model
+
+Release 1.2
+-----------
+
+The plan of the saturation flag and of its ECO on the layout of release 1.1 was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Lane 2 clips z(47) of stream 23 in the last pass of a symbol. An event register under the rounding stage's clock gate keeps 1 until the next rounding, about 22,000 cycles later or for good at the end of a burst, so a clearing write is undone in the next cycle. A pulse held by a freeze does the same, because the register block does not freeze.
+     - high
+     - Each lane and the pilot estimator send one single-cycle pulse for each clipped value, from a register on the unit's pipeline clock, masked by run or running so that each event is counted once across a freeze. The register block sets the flag on a pulse.
+     - runs burst (a clearing write after the last clipped result of a burst and after the last clipped channel sample of a symbol) and ringstall (a clearing write while ready is held low after a clipped result)
+   * - E2
+     - The pilot estimator's clip logic reaches back through both 33-bit sums and their rounding, each lane's range check adds about 40 cells and the read data bits bring the 16-bit address decode: 450 to 600 cells against a plan of 400, with more load on near-critical product nets.
+     - medium
+     - Each copied cone is cut at the first net that 1.1 already has and that a SAT run proves equal, or equal to the inverse, in the patched netlist. A changed read data bit keeps 1.1's logic where one gate can add or remove the changed term. The patch is counted before placement, and the goal on cells_added is 1.5 times that count, never above 800.
+     - the ECO stage's patch count and the goal on cells_added in the ECO's sign-off configuration
+   * - E3
+     - The flag register is ungated. The nearest ungated leaf with loads to spare is a padding buffer that already gives the slowest clock pin of 1.1 (137.7 ps against 150), and next to lane 2's rounding registers the nearest leaf with a spare load can belong to another clock gate, which changes the register's enable and fails equivalence.
+     - medium
+     - A new register takes a leaf of its own clock or clock gate with a load to spare and no clock pin over 100 ps in the extraction of 1.1, and is placed within 30 um of the leaf's buffer. Without such a leaf, a new sg13g2_buf_4 leaf is added under the same gate and listed in the clock tree exceptions.
+     - the clock pin slew, skew and SRAM clock checks and equiv on the ECO's database; the clock report in the ECO's run record

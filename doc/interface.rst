@@ -276,6 +276,20 @@ Within a pass, beats are sent for pair index i = 0 .. N/2 - 1, and for each i on
 
 The trailer beats of a burst follow the last data beat of symbol L - 1.
 
+Saturation flag
+---------------
+
+Revision 0x02 sets STATUS.saturated whenever a round_sat clips a result that is sent, so that the gain control can tell when the slice has clipped. The flag is set by
+
+- a lane result z(k) of an enabled stream whose round_sat saturates, including a z(k) that is then replaced by a channel sample at a sync or pilot position,
+- a channel sample H(k) whose round_sat saturates, on either its real or its imaginary part.
+
+The folded values y(q) also saturate, but they stay inside the bank and do not set the flag. Each saturated value is one event, whether one or both of its parts clip.
+
+The flag is set at the rising edge of clk that follows the edge at which the lane or the pilot estimator registers the saturated value, so one cycle after the rounding stage. A unit that is frozen by a stall at that point sends the event at the first edge at which it runs again, and each event is counted once however long the stall lasts. The flag is therefore set before the saturated value's beat reaches the result port. It stays set until a write to STATUS with bit 4 set clears it, and a new event in the same cycle as the clearing write leaves it set. A clearing write after the last event of a burst, or during a stall, reads back 0 until the next saturated value. A core reset clears the flag, and a ring reset leaves it as it is.
+
+In revision 0x01 STATUS[4] always reads 0.
+
 Throughput
 ----------
 
@@ -348,11 +362,11 @@ Word addresses. Registers are in the core domain unless noted. Staged registers 
    * - 0x0000
      - ID
      - RO
-     - [31:16] 0x4642, [15:8] LANES, [7:0] 0x01
+     - [31:16] 0x4642, [15:8] LANES, [7:0] revision: 0x01 in releases 1.0 and 1.1, 0x02 in release 1.2
    * - 0x0001
      - STATUS
      - RO, W1C
-     - [0] framing, [1] dropped (both sticky, cleared by writing 1), [2] memory request pending, [3] memory read data valid
+     - [0] framing, [1] dropped (both sticky, cleared by writing 1), [2] memory request pending, [3] memory read data valid, [4] saturated (revision 0x02, sticky, cleared by writing 1; reads 0 in revision 0x01)
    * - 0x0002
      - SYMBOL_COUNT
      - RO

@@ -192,3 +192,19 @@ The outline follows from the synthesized standard-cell area, the macro area and 
      - 3,794.88 x 948.78 um (4.000 : 1)
 
 The die height solves the 4 : 1 ratio with the margins included. The core height is then rounded to whole rows and the width to whole sites, which leaves the utilization at 53.0%. The three banks take 2.35 mm of the south edge, which leaves a control region about 1.4 mm wide at the west end. The outline is fixed at RTL freeze. Since state registers keep their encoding, synthesis gives 748,288 um2 of standard cells, which puts the starting utilization at 52.84% of the same core.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 (interface specification, Saturation flag) as a functional ECO on the signed-off database of release 1.1. The outline, pins, layers and TopMetal1 straps stay, and no cell of 1.1 moves, so the chip takes 1.2 in place of 1.1. The RTL, testbench and flow scripts of 1.1 stay as they are, and make signoff still rebuilds and signs off 1.1. The RTL, model and bench changes are the patches in eco/, which make applies to copies in build/patched.
+
+Each lane has a register beside its rounding register, on clk_pipe, that is set in the cycle after the rounding register takes a z(k) whose round_sat clipped, and its output is masked by run. The pilot estimator has the same register on clk_control for a clipped channel sample, masked by running. Each clipped value thus gives one single-cycle pulse, and a unit that is frozen sends its pulse when it runs again. The register block sets the flag on any pulse, with the set winning over a clearing write in the same cycle. Lane 2's pulse runs about 1.4 mm to the register block at the west end, behind its register at the source, so the wire has the full cycle.
+
+The ECO is one stage (make flag-eco, eco/flag.tcl) on the ECO result of 1.1:
+
+- The patched RTL is synthesized with the flow's settings (variant flag). eco/cones.py simulates both netlists with the same random values on every register, macro output and input, and walks back from the next state of each new register and each register whose next state changed. It stops at the first net that 1.1 has, or has inverted, and that a SAT run proves equal, and copies the cells in front of it. A changed read data bit keeps 1.1's logic where one gate can add or remove the changed term. 1.1's gates that no longer have a reader are removed.
+- New cells are placed in runs of fill next to the logic they join, on the rows' site grid, with every cell of 1.1 locked. A long pulse wire gets sg13g2_buf_4 repeaters every 550 um, and a gate at the end of a wire over 250 um a diode.
+- A new register takes the nearest leaf of its own clock or clock gate with a load to spare under the fanout limit of 8 and no clock pin over 100 ps at the typical corner in 1.1's extraction, and is placed within 30 um of the leaf's buffer. It is a scan flip-flop and goes into the chain ahead of the nearest scan register that is not a synchronizer stage.
+- Only nets whose pins changed are routed again, by incremental global routing and detailed routing, with antenna repair and fill where the new cells left room.
+
+The patch of release 1.2 is counted in runs (Release 1.2: saturation flag ECO), and the goal on cells_added in signoff/fbrx_eco.frozen.toml is 1.5 times that count. The sign-off configuration signoff/fbrx_eco.toml (level fbrx_eco) includes the locked limits of fbrx unchanged and adds the [frozen] table that eco/frozen.py writes from the ECO's log: start at 1.1's database, ports, pins, pin order, outline, placement and clock tree kept, with every removed gate and fill cell and every added register named.
