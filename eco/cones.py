@@ -19,6 +19,8 @@ from pathlib import Path
 WIDTH = 2048
 BLOCKS = [(0.5, 768), (0.1, 320), (0.9, 320), (0.03, 320), (0.97, 320)]
 CANDIDATES = 12
+FANOUT = 8
+DIODES = {'sg13g2_antennanp'}
 
 
 def read_liberty(paths):
@@ -113,6 +115,25 @@ class Netlist:
                 break
             bit = connections[info['inputs'][0]][0]
         return bit
+
+    def fanout(self, bit):
+        """Loads of a net, antenna diodes aside, as the fanout limit counts them."""
+        count = sum(1 for cell, _ in self.loads.get(bit, []) if self.cells[cell][0] not in DIODES)
+        for port in self.ports.values():
+            if port['direction'] == 'output':
+                count += port['bits'].count(bit)
+        return count
+
+    def driver_inputs(self, bit):
+        """Input nets of the combinational gate that drives a net, or None for any other driver."""
+        if bit not in self.driver or bit in self.free:
+            return None
+        name, _ = self.driver[bit]
+        kind, connections = self.cells[name]
+        info = self.library[kind]
+        if info['sequential'] or len(info['outputs']) != 1:
+            return None
+        return [connections[pin][0] for pin in info['inputs'] if pin in connections]
 
     def registers(self):
         return {name: connections for name, (kind, connections) in self.cells.items()
@@ -241,8 +262,18 @@ def prove(old, old_bit, new, new_bit, work, inverted=False):
     return prove_form(old, [old_bit], new, new_bit, work, '~{o0}' if inverted else '{o0}')
 
 
+PROOFS = {}
+
+
 def prove_form(old, old_bits, new, new_bit, work, form, labels=()):
     """Proves that a net of the new netlist equals a function of nets of the old one and of free variables."""
+    key = (tuple(old_bits), new_bit, form, tuple(labels))
+    if key not in PROOFS:
+        PROOFS[key] = run_proof(old, old_bits, new, new_bit, work, form, labels)
+    return PROOFS[key]
+
+
+def run_proof(old, old_bits, new, new_bit, work, form, labels):
     old_lines = []
     old_nets = {}
     inputs = set(labels)
@@ -316,87 +347,118 @@ def main():
                             for bit in [old.cells[cell][1][pin][0] for pin in old.library[old.cells[cell][0]]['outputs']
                                         if pin in old.cells[cell][1]])
         neighbours[name] = sorted(nets)
-    with tempfile.TemporaryDirectory() as scratch:
-        for name in changed:
-            n = new.resolve(new_registers[name]['D'][0])
-            d = old_registers[name]['D'][0]
-            word_new = new.value[n]
-            word_old = old.value[d]
-            for form, template, with_register in forms:
-                for register in (added if with_register else [None]):
-                    x = new.value[new_registers[register]['Q'][0]] if register else mask
-                    if form.startswith('and_not'):
-                        possible = not (word_new & ~word_old & mask)
-                        must_one = word_old & ~word_new & mask
-                        must_zero = word_old & word_new & x
-                    else:
-                        possible = not (word_old & ~word_new & mask)
-                        must_one = word_new & ~word_old & mask
-                        must_zero = ~word_new & x & mask
-                    if not possible or must_one & ~x:
-                        continue
-                    terms = sorted((bit for bit, word in old.value.items() if isinstance(bit, int)
-                                    and word & must_one == must_one and not word & must_zero),
-                                   key=lambda bit: len(old.cone(bit, set())))
-                    terms = [[term] for term in terms[:CANDIDATES]]
-                    nets = [bit for bit in neighbours[name] if old.value[bit] & must_one == must_one]
-                    for index, first in enumerate(nets):
-                        for second in nets[index + 1:]:
-                            if not old.value[first] & old.value[second] & must_zero:
-                                terms.append([first, second])
-                    for term in terms[:2 * CANDIDATES]:
-                        labels = [new.free[new_registers[register]['Q'][0]]] if register else []
-                        pair = template.replace('{o1}', '({o1} & {o2})') if len(term) == 2 else template
-                        if prove_form(old, [d] + term, new, n, scratch, pair, labels):
-                            corrections[name] = (form, d, term, register)
+    # A net of 1.1 takes the new loads only while it stays within the fanout limit. Where it would not, the gate that
+    # drives it is cloned for the new loads, if the gate's own inputs have room for one more load. Otherwise the net is
+    # refused, and the patch is made again, which copies the gate in front of it from the patched netlist instead.
+    forbidden = set()
+    cloned = set()
+    while True:
+        corrections = {}
+        with tempfile.TemporaryDirectory() as scratch:
+            for name in changed:
+                n = new.resolve(new_registers[name]['D'][0])
+                d = old_registers[name]['D'][0]
+                word_new = new.value[n]
+                word_old = old.value[d]
+                for form, template, with_register in forms:
+                    for register in (added if with_register else [None]):
+                        x = new.value[new_registers[register]['Q'][0]] if register else mask
+                        if form.startswith('and_not'):
+                            possible = not (word_new & ~word_old & mask)
+                            must_one = word_old & ~word_new & mask
+                            must_zero = word_old & word_new & x
+                        else:
+                            possible = not (word_old & ~word_new & mask)
+                            must_one = word_new & ~word_old & mask
+                            must_zero = ~word_new & x & mask
+                        if not possible or must_one & ~x:
+                            continue
+                        terms = sorted((bit for bit, word in old.value.items() if isinstance(bit, int) and bit not in forbidden
+                                        and word & must_one == must_one and not word & must_zero),
+                                       key=lambda bit: len(old.cone(bit, set())))
+                        terms = [[term] for term in terms[:CANDIDATES]]
+                        nets = [bit for bit in neighbours[name] if old.value[bit] & must_one == must_one and bit not in forbidden]
+                        for index, first in enumerate(nets):
+                            for second in nets[index + 1:]:
+                                if not old.value[first] & old.value[second] & must_zero:
+                                    terms.append([first, second])
+                        for term in terms[:2 * CANDIDATES]:
+                            labels = [new.free[new_registers[register]['Q'][0]]] if register else []
+                            pair = template.replace('{o1}', '({o1} & {o2})') if len(term) == 2 else template
+                            if prove_form(old, [d] + term, new, n, scratch, pair, labels):
+                                corrections[name] = (form, d, term, register)
+                                break
+                        if name in corrections:
                             break
                     if name in corrections:
                         break
-                if name in corrections:
-                    break
-    print('changed registers kept on 1.1 logic with one term: %d of %d' % (len(corrections), len(changed)))
 
-    # copy back from the roots to the first proved net of 1.1
-    roots = [new.resolve(new_registers[name]['D'][0]) for name in added + changed if name not in corrections]
-    cuts = {}
-    copied = []
-    refused = 0
-    seen = set()
-    work = list(roots)
-    with tempfile.TemporaryDirectory() as scratch:
-        while work:
-            bit = work.pop(0)
-            if bit in seen or not isinstance(bit, int):
-                continue
-            seen.add(bit)
-            if bit in new.free and new.free[bit] in added:
-                continue
-            match = None
-            if bit not in roots:
-                for inverted in (False, True):
-                    word = new.value[bit] ^ (mask if inverted else 0)
-                    candidates = sorted(by_value.get(word, []),
-                                        key=lambda net: (net not in old.free, len(old.cone(net, set()))))
-                    for candidate in candidates[:CANDIDATES]:
-                        if prove(old, candidate, new, bit, scratch, inverted):
-                            match = (candidate, inverted)
+        # copy back from the roots to the first proved net of 1.1
+        roots = [new.resolve(new_registers[name]['D'][0]) for name in added + changed if name not in corrections]
+        cuts = {}
+        copied = []
+        refused = 0
+        seen = set()
+        work = list(roots)
+        with tempfile.TemporaryDirectory() as scratch:
+            while work:
+                bit = work.pop(0)
+                if bit in seen or not isinstance(bit, int):
+                    continue
+                seen.add(bit)
+                if bit in new.free and new.free[bit] in added:
+                    continue
+                match = None
+                if bit not in roots:
+                    for inverted in (False, True):
+                        word = new.value[bit] ^ (mask if inverted else 0)
+                        candidates = sorted((net for net in by_value.get(word, []) if net not in forbidden),
+                                            key=lambda net: (net not in old.free, len(old.cone(net, set()))))
+                        for candidate in candidates[:CANDIDATES]:
+                            if prove(old, candidate, new, bit, scratch, inverted):
+                                match = (candidate, inverted)
+                                break
+                            refused += 1
+                        if match is not None:
                             break
-                        refused += 1
-                    if match is not None:
-                        break
-            if match is not None:
-                cuts[bit] = match
-                continue
-            if bit in new.free:
-                sys.exit('net %s of the patched netlist reads %s, which 1.1 lacks' % (new.names.get(bit), new.free[bit]))
-            name, _ = new.driver[bit]
-            if name not in copied:
-                copied.append(name)
-            kind, connections = new.cells[name]
-            work.extend(new.resolve(connections[pin][0]) for pin in library[kind]['inputs'] if pin in connections)
+                if match is not None:
+                    cuts[bit] = match
+                    continue
+                if bit in new.free:
+                    sys.exit('net %s of the patched netlist reads %s, which 1.1 lacks' % (new.names.get(bit), new.free[bit]))
+                name, _ = new.driver[bit]
+                if name not in copied:
+                    copied.append(name)
+                kind, connections = new.cells[name]
+                work.extend(new.resolve(connections[pin][0]) for pin in library[kind]['inputs'] if pin in connections)
 
-    print('cuts proved: %d (%d inverted), candidates refused by the proof: %d'
-          % (len(cuts), sum(inverted for _, inverted in cuts.values()), refused))
+        added_loads = {}
+        for bit, (match, inverted) in cuts.items():
+            pins = 1 if inverted else sum(1 for name in copied + added for pin, bits in new.cells[name][1].items()
+                                          if pin in library[new.cells[name][0]]['inputs'] and new.resolve(bits[0]) == bit)
+            added_loads[match] = added_loads.get(match, 0) + pins
+        for form, d, term, register in corrections.values():
+            for net in term:
+                added_loads[net] = added_loads.get(net, 0) + 1
+        for net in cloned:
+            added_loads.pop(net, None)
+        for net in cloned:
+            for input_net in old.driver_inputs(net):
+                added_loads[input_net] = added_loads.get(input_net, 0) + 1
+        over = {net for net, pins in added_loads.items() if old.fanout(net) + pins > FANOUT}
+        if not over:
+            break
+        for net in sorted(over, key=lambda net: old.names[net]):
+            inputs = old.driver_inputs(net)
+            if inputs is not None and net not in cloned and all(old.fanout(bit) + added_loads.get(bit, 0) < FANOUT for bit in inputs):
+                cloned.add(net)
+            else:
+                forbidden.add(net)
+        print('nets of 1.1 that the patch would take over the fanout limit: %s' % ' '.join(old.names[net] for net in over))
+
+    print('changed registers kept on 1.1 logic with one term: %d of %d' % (len(corrections), len(changed)))
+    print('cuts proved: %d (%d inverted), candidates refused by the proof: %d, gates of 1.1 cloned at full nets: %d'
+          % (len(cuts), sum(inverted for _, inverted in cuts.values()), refused, len(cloned)))
     print('cells copied: %d, inverters at cuts: %d, registers added: %d'
           % (len(copied), sum(inverted for _, inverted in cuts.values()), len(added)))
 
@@ -415,10 +477,16 @@ def main():
     def new_net(bit):
         return local(new.names.get(bit, 'net%d' % bit))
 
+    def clone_net(net):
+        return local(old.names[net]) + '_clone'
+
+    def old_connection(net):
+        return ('new {%s}' % clone_net(net)) if net in cloned else ('old {%s}' % old.names[net])
+
     def connection(bit):
         bit = new.resolve(bit)
         if bit in cuts and not cuts[bit][1]:
-            return 'old {%s}' % old.names[cuts[bit][0]]
+            return old_connection(cuts[bit][0])
         if bit in ('0', '1'):
             return 'tie %s' % bit
         if bit in new.free and new.free[bit] in added:
@@ -426,10 +494,15 @@ def main():
         return 'new {%s}' % new_net(bit)
 
     lines = []
+    for net in sorted(cloned, key=lambda net: old.names[net]):
+        name, output = old.driver[net]
+        kind, connections = old.cells[name]
+        pins = ['%s {old {%s}}' % (pin, old.names[connections[pin][0]]) for pin in library[kind]['inputs'] if pin in connections]
+        lines.append('eco_copy {%s} %s {%s %s {new {%s}}}' % (local(name) + '_clone', kind, ' '.join(pins), output, clone_net(net)))
     for bit, (match, inverted) in sorted(cuts.items(), key=lambda item: new_net(item[0])):
         if inverted:
-            lines.append('eco_copy {%s} sg13g2_inv_1 {A {old {%s}} Y {%s}}'
-                         % (local(old.names[match]) + '_inverse', old.names[match], connection(bit)))
+            lines.append('eco_copy {%s} sg13g2_inv_1 {A {%s} Y {%s}}'
+                         % (local(old.names[match]) + '_inverse', old_connection(match), connection(bit)))
     for name in copied + added:
         kind, connections = new.cells[name]
         pins = ['%s {%s}' % (pin, connection(bits[0])) for pin, bits in sorted(connections.items())]
@@ -443,11 +516,11 @@ def main():
         net = cell + '_net'
         previous = 'old {%s}' % old.names[d]
         if len(term) == 1:
-            term_net = 'old {%s}' % old.names[term[0]]
+            term_net = old_connection(term[0])
         else:
             term_net = 'new {%s_and_net}' % cell
-            lines.append('eco_copy {%s_and} sg13g2_and2_1 {A {old {%s}} B {old {%s}} X {%s}}'
-                         % (cell, old.names[term[0]], old.names[term[1]], term_net))
+            lines.append('eco_copy {%s_and} sg13g2_and2_1 {A {%s} B {%s} X {%s}}'
+                         % (cell, old_connection(term[0]), old_connection(term[1]), term_net))
         if form == 'and_not':
             lines.append('eco_copy {%s} sg13g2_nor2b_1 {A {%s} B_N {%s} Y {new {%s}}}' % (cell, term_net, previous, net))
         elif form == 'or':

@@ -2,7 +2,7 @@
 # The patches in eco/ apply to copies in build/patched, and the 1.1 sources stay as they are.
 PATCHED = build/patched
 PATCHED_STAMPS = $(PATCHED)/stamps
-PATCHED_INPUTS = $(shell jq -r '.files[]' design.json) $(wildcard tb/*.sv model/*.py) eco/rtl.patch eco/model.patch eco/tb.patch
+PATCHED_INPUTS = $(shell jq -r '.files[]' design.json) $(wildcard tb/*.sv model/*.py) eco/rtl.patch eco/assertions.patch eco/model.patch eco/tb.patch
 FLAG_VARIANT = flag
 FLAG_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fbrx/$(FLAG_VARIANT)
 FLAG_FLOW = $(ORFS) FLOW_VARIANT=$(FLAG_VARIANT) FBRX_RTL_FILES="$(shell jq -r '.files[]' eco/design.json)"
@@ -16,7 +16,7 @@ eco-bench: patched
 patched:
 	@$(STAGE) $(PATCHED_STAMPS)/patched.sum $(PATCHED_INPUTS) -- \
 	    sh -c 'rm -rf $(PATCHED)/rtl $(PATCHED)/tb $(PATCHED)/model $(PATCHED)/tests && mkdir -p $(PATCHED) && \
-	           cp -r rtl tb model $(PATCHED)/ && cat eco/rtl.patch eco/model.patch eco/tb.patch | patch -s -p1 -d $(PATCHED) && \
+	           cp -r rtl tb model $(PATCHED)/ && cat eco/rtl.patch eco/assertions.patch eco/model.patch eco/tb.patch | patch -s -p1 -d $(PATCHED) && \
 	           $(MODEL_ENV) python3 $(PATCHED)/model/make_cases.py --out $(PATCHED)/tests/cases > $(PATCHED)/cases.log'
 
 # the patched RTL, synthesized with the flow's settings; a change to the bench or model patches alone keeps it
@@ -70,7 +70,12 @@ FLAG_CHECKS = CHECKS_ECO=$(FLAG_RESULTS) CHECKS_ECO_REQUIRED=1 CHECKS_WORK=build
     RESET_XCHECK="python3 -B scripts/reset_xcheck.py --patch eco/rtl.patch"
 FLAG_VIEWS = VIEWS_VARIANT=$(FLAG_VARIANT) VIEWS=build/views-flag
 
-.PHONY: eco-signoff flag-checks
+.PHONY: eco-signoff flag-checks abstract-compare
+
+# the abstract of release 1.2 against 1.1's, which make builds from 1.1's ECO result when it is missing
+abstract-compare:
+	@$(MAKE) --no-print-directory build/views/fbrx.lef
+	@python3 -B eco/lef_compare.py build/views/fbrx.lef build/views-flag/fbrx.lef
 
 flag-checks:
 	@$(MAKE) --no-print-directory checks $(FLAG_CHECKS)
@@ -81,12 +86,12 @@ ECO_SIGNOFF_LOGS = build/eco-signoff
 
 eco-signoff: flag-eco
 	@mkdir -p $(ECO_SIGNOFF_LOGS)
-	@signoff run signoff/fbrx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
-	    > $(ECO_SIGNOFF_LOGS)/signoff.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/signoff.status & \
-	{ $(MAKE) --no-print-directory checks $(FLAG_CHECKS) && $(MAKE) --no-print-directory clock-report $(FLAG_CHECKS); } \
-	    > $(ECO_SIGNOFF_LOGS)/checks.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/checks.status & \
-	$(MAKE) --no-print-directory views views-compare $(FLAG_VIEWS) \
-	    > $(ECO_SIGNOFF_LOGS)/views.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/views.status & \
+	@{ signoff run signoff/fbrx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	    > $(ECO_SIGNOFF_LOGS)/signoff.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/signoff.status; } & \
+	{ { $(MAKE) --no-print-directory checks $(FLAG_CHECKS) && $(MAKE) --no-print-directory clock-report $(FLAG_CHECKS); } \
+	    > $(ECO_SIGNOFF_LOGS)/checks.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/checks.status; } & \
+	{ { $(MAKE) --no-print-directory views views-compare $(FLAG_VIEWS) && $(MAKE) --no-print-directory abstract-compare; } \
+	    > $(ECO_SIGNOFF_LOGS)/views.log 2>&1; echo $$? > $(ECO_SIGNOFF_LOGS)/views.status; } & \
 	wait; \
 	status=0; \
 	for part in checks views signoff; do \

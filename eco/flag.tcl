@@ -14,6 +14,7 @@ set diode_length 250.0
 set leaf_buffer sg13g2_buf_4
 set leaf_reach 50.0
 set leaf_fanout 8
+set fanout_limit 8
 set leaf_slew 0.100
 set leaf_search 400.0
 set leaf_distance 30.0
@@ -243,9 +244,29 @@ foreach inst $patch_cells {
     }
 }
 
+# loads as the fanout limit counts them, antenna diodes aside
+proc loads {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 # repeaters
 # A new net whose cells lie far apart gets buffers at equal steps on the line from its driver to its load, so that no
-# stretch is longer than repeater_spacing. Only lane 2's and lane 1's pulses to the flag run so far.
+# stretch is longer than repeater_spacing. These are the pulses of the lanes and the pilot estimator to the flag.
 set repeaters {}
 foreach inst $patch_cells {
     foreach iterm [$inst getITerms] {
@@ -312,8 +333,30 @@ foreach inst $patch_cells {
         }
     }
 }
+# The same holds where a new gate reads a net of 1.1 whose driver is far away, since that net is routed again too.
+foreach inst $patch_cells {
+    lassign [dict get $target $inst] x0 y0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $pins_before [$net getName]]} {
+            continue
+        }
+        set source [driver $net]
+        if {$source eq ""} {
+            continue
+        }
+        lassign [centre [$source getInst]] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) <= $diode_length} {
+            continue
+        }
+        set diode [odb::dbInst_create $block [$db findMaster $diode_cell] "[$inst getName]_diode[llength $diodes]"]
+        [$diode findITerm A] connect $net
+        dict set target $diode [list $x0 $y0]
+        lappend diodes $diode
+    }
+}
 set patch_cells [concat $patch_cells $diodes]
-puts "diodes: [llength $diodes] at the ends of wires over $diode_length um"
+puts "diodes: [llength $diodes] beside gates at the ends of wires over $diode_length um"
 
 # clock leaves
 # A new register takes the nearest leaf of its own clock or clock gate that has a load to spare under the fanout limit
@@ -352,14 +395,6 @@ proc leaf_slew {net} {
     return $worst
 }
 
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
 
 set leaf_buffers {}
 map_clock_pins
@@ -450,14 +485,14 @@ foreach entry $patch_registers {
     }
     [$register findITerm CLK] connect $chosen
 
-    # reset from the nearest register on the same reset
+    # reset from the nearest register on the same reset whose reset net has a load to spare
     set nearest ""
     set best 1e9
     foreach name $reset_registers {
         set other [$block findInst $name]
         lassign [centre $other] ox oy
         set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-        if {$distance < $best} {
+        if {$distance < $best && [loads [[$other findITerm RESET_B] getNet]] < $fanout_limit} {
             set nearest $other
             set best $distance
         }
@@ -496,7 +531,19 @@ foreach entry $patch_registers {
     $scan_input disconnect
     $scan_input connect [[$register findITerm Q] getNet]
     [$register findITerm SCD] connect $previous
-    [$register findITerm SCE] connect [[$nearest findITerm SCE] getNet]
+
+    # scan enable from the nearest scan register whose enable net has a load to spare
+    set enable ""
+    set closest 1e9
+    foreach other $scan_registers {
+        lassign [centre $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance < $closest && [loads [[$other findITerm SCE] getNet]] < $fanout_limit} {
+            set enable [[$other findITerm SCE] getNet]
+            set closest $distance
+        }
+    }
+    [$register findITerm SCE] connect $enable
     lappend reconnected $nearest
     puts [format "scan: %s ahead of %s, %.0f um away" [$register getName] [$nearest getName] $best]
 }
@@ -711,6 +758,16 @@ foreach entry $fill_removed {
 }
 if {$moved} {
     error "the patch moved $moved cells of release 1.1"
+}
+set over 0
+foreach net [dict keys $changed] {
+    if {[$net getSigType] ni {POWER GROUND} && [loads $net] > $fanout_limit} {
+        puts "fanout: [$net getName] has [loads $net] loads"
+        incr over
+    }
+}
+if {$over} {
+    error "the patch takes $over nets over the fanout limit of $fanout_limit"
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -77,6 +77,10 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 | `make views`, `make views-check-fails` | the hand-off views in build/views and their check failing on a bad copy |
 | `make views-compare`, `make views-compare-fails` | the timing models against flat timing of the netlist with its parasitics, port by port, and the nominal model failing that comparison |
 | `make signoff` | the layout, the ECO, the whole sign-off run on the ECO's result, the own checks, the clock report and the hand-off views with their comparison; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, and `SIGNOFF_RELEASE=--release` holds the run to the release bars |
+| `make patched` | applies the patches of release 1.2 in eco/ to copies of the RTL, bench and model in build/patched, and writes the patched cases |
+| `make eco-bench` | the twelve bench runs of release 1.2 on the patched RTL through `signoff` |
+| `make flag-eco` | the ECO of release 1.2 on the signed-off database of 1.1 (variant flag): synthesis of the patched RTL, the functional patch (eco/cones.py), placement in free sites with every 1.1 cell locked, clock leaves, scan, incremental routing, and the [frozen] table from its log |
+| `make eco-signoff` | release 1.2: the ECO, the whole sign-off run of signoff/fbrx_eco.toml, the own checks and the clock report on the ECO's database, and the views in build/views-flag with their check, their comparison against flat timing and the abstract against 1.1's (`make abstract-compare`); takes `SIGNOFF_RECORD` and `SIGNOFF_RELEASE` like make signoff |
 
 .ci/run installs what is missing and calls `make ci`. build/ holds every result and can be a link to a cache folder.
 
