@@ -40,6 +40,6 @@ signoff: eco
 	$(MAKE) --no-print-directory views views-compare VIEWS_VARIANT=eco || status=1; \
 	exit $$status
 
-# the README's picture, reduced from the one of the signed-off database
-picture: eco
-	convert $(FLOW_WORK)/pictures/fbrx_routed.png -resize 960x -colors 64 -strip doc/layout.png
+# the README's picture, reduced from the one of release 1.2's database with the patch ringed
+picture: flag-eco
+	convert $(FLOW_WORK)/pictures/fbrx_flag.png -resize 960x -colors 64 -strip doc/layout.png

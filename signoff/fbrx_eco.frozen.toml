@@ -26,7 +26,7 @@ except = [
 reason = "release 1.2 patch: 12 gates replaced by the patched read logic are removed, and 5 new registers join the clock tree"
 
 # The patch copies 78 cells and adds 6 repeaters and 0 clock leaf buffers,
-# counted before placement. Its 158 fill cells removed and its diodes are not counted as changes.
+# counted before placement. Its 161 fill cells removed and its diodes are not counted as changes.
 [[goal]]
 figure = "cells_added"
 max = 126
