@@ -3,7 +3,13 @@ Integration notes
 
 The chip has two fbrx slices, one for each sector. Each slice takes the samples of its sector's 24 streams from the down-converter on its north edge and sends subcarrier results to the equalizer and turbo decoder on its south edge. Both slices sit on the configuration ring, which enters and leaves on the west edge, and clock and test enter on the east edge. A slice is one flat IHP SG13G2 block of 3,794.88 x 948.78 um with six SRAMs. Its signals are routed on Metal1 to Metal5, its supply straps are on TopMetal1, and TopMetal2 over the block belongs to the chip.
 
-Figures marked 1.1 were measured on the signed-off layout of release 1.1: the routed database after the scripted ECO, built by the release run of 1.1 from a clean checkout with an empty build folder (runs, Release 1.1: clock power recovery). Figures marked route-5 were measured on the layout of release 1.0 (Sign-off of route-5, Release 1.0) and were not measured again on 1.1. Every figure must be measured again on any later layout.
+Figures marked 1.2 were measured on the ECO database of release 1.2 by make eco-signoff SIGNOFF_RECORD=--record (runs, Release 1.2: saturation flag ECO). Figures marked 1.1 were measured on the signed-off layout of release 1.1: the routed database after the scripted ECO, built by the release run of 1.1 from a clean checkout with an empty build folder (runs, Release 1.1: clock power recovery). Figures marked route-5 were measured on the layout of release 1.0 (Sign-off of route-5, Release 1.0) and were not measured again later. Every figure must be measured again on any later layout.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the sticky flag STATUS[4] (saturated) and reads revision 0x02 in ID[7:0] (interface specification, Saturation flag). Host software can tell the releases apart by the revision. It was made as an ECO on the layout of release 1.1, so the outline, pins, pin layers and shapes, TopMetal1 straps and routing layers are those of 1.1, and a chip built for 1.1 takes 1.2 in its place. The netlist, parasitics, GDS and timing models are new and must replace 1.1's. The abstract's pin shapes and antenna figures equal 1.1's (make abstract-compare). The patch adds five registers to existing clock leaves, so the insertion delays below moved by at most 2 ps, and five flip-flops to the scan chains.
+
 
 Stream numbering
 ----------------
@@ -160,37 +166,37 @@ Clocks
 
 clk enters on the east edge and drives a trunk along the logic band above the banks. ring_clk enters on the west edge beside the ring ports. The two clocks are asynchronous. Every path between them ends on the first stage of a two-flop synchronizer or starts at a held register that is stable while its handshake is synchronized, so the chip may run them from unrelated sources and must time them as asynchronous clock groups. In the func mode clk has a period of 9.708 ns (103 MHz) and ring_clk one of 40 ns. In the shift mode both run at 40 ns (25 MHz).
 
-Insertion delays below are measured from the clock pin to the clock pins of the registers by make clock-report on 1.1, with the flow's extraction and the 5% late derate of the constraints on every arrival. The spread is the latest arrival less the earliest. The timing models carry nominal extremes, without derate, as their min_clock_tree_path and max_clock_tree_path arcs (clk, rising edge: 2.164 to 2.544 ns slow, 1.390 to 1.620 ns typical, 0.949 to 1.107 ns fast; 1.1), which a chip's clock tree can balance against. Release 1.0 reached its registers 1.3 ns later at the slow corner (mean 3.979 ns on route-5), so a chip balanced to the 1.0 models must take the 1.1 models and balance again.
+Insertion delays below are measured from the clock pin to the clock pins of the registers by make clock-report on 1.2, with the flow's extraction and the 5% late derate of the constraints on every arrival. The spread is the latest arrival less the earliest. The timing models carry nominal extremes, without derate, as their min_clock_tree_path and max_clock_tree_path arcs (clk, rising edge: 2.164 to 2.547 ns slow, 1.390 to 1.621 ns typical, 0.949 to 1.108 ns fast; 1.2, within 3 ps of 1.1's), which a chip's clock tree can balance against. Release 1.0 reached its registers 1.3 ns later at the slow corner (mean 3.979 ns on route-5), so a chip balanced to the 1.0 models must take the 1.1 models and balance again.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - clk, 6,425 flip-flops
+     - clk, 6,430 flip-flops
      - clk spread
      - clk, 6 SRAMs
      - ring_clk, 90 flip-flops
      - ring_clk spread
    * - slow
-     - 2.444 to 2.841 ns, mean 2.654
-     - 0.397 ns
-     - 2.592 to 2.746 ns
+     - 2.444 to 2.843 ns, mean 2.655
+     - 0.399 ns
+     - 2.594 to 2.746 ns
      - 1.038 to 1.163 ns
      - 0.124 ns
    * - typical
-     - 1.603 to 1.845 ns, mean 1.732
-     - 0.242 ns
+     - 1.604 to 1.847 ns, mean 1.732
+     - 0.243 ns
      - 1.702 to 1.787 ns
      - 0.665 to 0.743 ns
      - 0.078 ns
    * - fast
-     - 1.117 to 1.283 ns, mean 1.199
-     - 0.166 ns
+     - 1.117 to 1.284 ns, mean 1.200
+     - 0.167 ns
      - 1.173 to 1.235 ns
      - 0.455 to 0.510 ns
      - 0.055 ns
 
-The block's target for the clk spread is 0.6 ns (Requirements, Targets), which 1.1 meets at every corner; the sign-off command's own figure at the slow corner is 0.380 ns. Port timing does not depend on the spread, because the port budgets count from the mean arrival and the models carry each port's own registers.
+The block's target for the clk spread is 0.6 ns (Requirements, Targets), which 1.2 meets at every corner (1.1: 0.397 ns at the slow corner); the sign-off command's own figure at the slow corner is 0.380 ns. Port timing does not depend on the spread, because the port budgets count from the mean arrival and the models carry each port's own registers.
 
 Power
 -----
@@ -245,11 +251,11 @@ Every flip-flop of the block is on one of eight scan chains. Chain k runs from s
    * - chains
      - ports
      - clock
-     - flip-flops (1.1)
+     - flip-flops (1.2)
    * - 0 to 6
      - scan_in[6:0], scan_out[6:0]
      - clk
-     - 917 to 918 each
+     - 917 to 921 each
    * - 7
      - scan_in[7], scan_out[7]
      - ring_clk
@@ -257,14 +263,14 @@ Every flip-flop of the block is on one of eight scan chains. Chain k runs from s
    * - all
      -
      -
-     - 6,515
+     - 6,520 (6,515 in 1.1)
 
 For shifting, scan_en and test_mode are held at 1 and both clocks run at up to 25 MHz. scan_in is taken and scan_out changes on the rising edge of the chain's clock, with the budgets given under Port timing. A chain holds while only the other clock runs, so the clk and ring_clk chains can be shifted together or apart. test_mode holds every clock gate open and lets rst_n and ring_rst_n act on the flip-flops directly, past the reset synchronizers, so both resets must be held high while shifting. scan_en and test_mode are constants in both modes that the block is timed in, and the flow closed them to one clk cycle (9.708 ns) from the port. In functional operation both must be held low. Capture at speed is not among the block's timed modes. make check-scan flushes a pattern through every chain of the final netlist.
 
 Fill and density
 ----------------
 
-The block's rows are filled with sg13g2_fill_1 to sg13g2_fill_8 cells (121,333 on 1.1) and hold no decap cells. The block has no Activ, GatPoly or metal fill shapes, and the sign-off DRC did not check density. The chip's fill must therefore cover the block's area on the merged layout, on every layer that the kit's rules hold to a density, and the chip's density check is the first that includes the block. The abstract blocks Metal1 to TopMetal1 over the whole block, so a fill step that reads only the abstract leaves the block empty. Fill must be placed from the block's layout, at the kit's spacing from its shapes.
+The block's rows are filled with sg13g2_fill_1 to sg13g2_fill_8 cells (121,357 on 1.2, 121,333 on 1.1) and hold no decap cells. The block has no Activ, GatPoly or metal fill shapes, and the sign-off DRC did not check density. The chip's fill must therefore cover the block's area on the merged layout, on every layer that the kit's rules hold to a density, and the chip's density check is the first that includes the block. The abstract blocks Metal1 to TopMetal1 over the whole block, so a fill step that reads only the abstract leaves the block empty. Fill must be placed from the block's layout, at the kit's spacing from its shapes.
 
 Model
 -----

@@ -259,3 +259,21 @@ Every run that decided something has a record in this folder. Slack is at the sl
      -
      -
      - Global route against extraction
+   * - 1.2 ECO, first result (partial sign-off: fanout failed on 24 nets of 1.1)
+     - GDS
+     - +0.723
+     - 0
+     - +0.056
+     - 0
+     -
+     - 941,940
+     - Release 1.2: saturation flag ECO
+   * - 1.2 ECO with clones and diodes, sign-off with --record (make eco-signoff; DRC not finished at landing)
+     - GDS
+     - +0.746
+     - 0
+     - +0.056
+     - 0
+     - 
+     - 942,120
+     - Release 1.2: saturation flag ECO

@@ -4,9 +4,9 @@ fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-sta
 
 ![routed layout](doc/layout.png)
 
-The picture shows the signed-off layout of release 1.1 after the scripted ECO (make eco draws it with flow/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. clk enters on the east edge, and its trunk runs to the middle of the registers, where an H-tree feeds eight taps along the block.
+The picture shows the layout of release 1.2, the signed-off layout of release 1.1 with the cells of the saturation flag ECO ringed in white (make flag-eco draws it with eco/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. clk enters on the east edge, and its trunk runs to the middle of the registers, where an H-tree feeds eight taps along the block.
 
-**Status: release 1.1 signed off with the release bars.** A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
+**Status: release 1.2 built, its --record sign-off run not finished, not yet released.** Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 as a functional ECO on the signed-off database of release 1.1 (runs, Release 1.2: saturation flag ECO). make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 had passed every check that had ended when this was written, lvs, rtl, equiv, frozen, slack and electrical among them; its DRC with the kit's extra rules, the goals and the record were still running, every own check passed, and the views were built, checked, within 0.010 ns of flat timing and equal to 1.1's abstract. The release run of 1.2, a clean checkout with the release bars, has not been made yet. Release 1.1 (commit 54bc9a4) is the released layout. A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
 
 ## RTL freeze
 
@@ -39,14 +39,37 @@ Figures are from the release run of 1.1: make signoff SIGNOFF_RELEASE=--release 
 | rtl check | every compare point proved | no retimed register; 460 of 21,475 compare points undecided (Booth multiplier product bits and bits behind them), checked on 20,000 random cycles | release run, 54bc9a4 |
 | coverage, mutants | (reported) | 99.9% of lines, 99.3% of branches; 90% of mutants and 95% of control mutants caught, four survivors explained in the verification plan (Surviving mutants) | release run, 54bc9a4 |
 
+### Release 1.2
+
+Figures of release 1.2 against 1.1's, from make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 on the ECO database of 1.2 (runs, Release 1.2: saturation flag ECO). Every other target of the table above was checked again by that run and passed.
+
+| target or aim of 1.2 | limit or aim | 1.2 | 1.1 |
+|---|---|---|---|
+| setup, func | 9.708 ns, slow corner | +0.746 ns (+2.726 typical, +3.220 fast), +8.557 ns in shift (aim within 0.05 ns of 1.1) | +0.750 ns |
+| hold | 0 ns at every corner | +0.056 ns fast, +0.105 typical, +0.194 slow | +0.056 ns fast |
+| core skew | 0.6 ns; aim within 0.02 ns of 1.1 | 0.399 ns (own script) | 0.397 ns |
+| clock pin slew | 150 ps; aim 135 ps for the new registers | new registers 30.1 to 39.6 ps; block 138.0 ps at gen_lane[0].u_lane/frozen, whose leaf the patch did not touch (typical corner, flow extraction; 137.7 ps on 1.1 the same way) | 137.7 ps |
+| power | 45 mW goal; aim within 0.2 mW of 1.1 | 41.08 mW, the sum over the sign-off command's power table (41.17 mW on 1.1 the same way) | 41.17 mW |
+| clock network power | 16 mW | 12.52 mW | 12.51 mW |
+| cells_moved | 0 | 0 | |
+| cells_added | at most 1.5 times the patch's 84 logic cells, never above 800 | 84 logic cells (ECO count; the frozen check passed) | |
+| scan, reset, SRAM clock, gating, utilization | as above | 6,520 of 6,520 flip-flops shifted; reset X clean; 0.032 ns; 98.6%; 52.94% | 6,515; clean; 0.032 ns; 98.6%; 52.94% |
+| abstract | pins, outline and straps of 1.1 | equal, antenna figures too | |
+| cell area, wire length | (reported) | 942,120 um2, 2,798,271 um | 941,170 um2, 2,787,333 um |
+
 ## Releases
 
 | release | commit | what changed for the chip team |
 |---|---|---|
 | 1.0 | 00a34c1 | first hand-off |
 | 1.1 | 54bc9a4 | same outline, pins, layers and TopMetal1 straps; antenna figures of 90 pins changed (run the chip's antenna check again); clk insertion 2.65 ns mean at the slow corner instead of 3.98 ns, so the chip's clock balance and the timing models must be taken anew; power 41.2 mW instead of 53.2 mW |
+| 1.2 | not released yet; record run on a6a5e53 | no pin, outline, strap or antenna figure change; ID revision 0x02 and STATUS[4] saturated (sticky, write 1 to clear); new netlist, parasitics, GDS and timing models, whose clock tree arcs moved by at most 3 ps |
 
 Figures of 1.1 are in the targets above and in runs (Release 1.1: clock power recovery), against 1.0's: 2,946 clock cells on clk instead of 3,642, 691 hold buffers instead of 1,076, mean insertion at the slow corner 2.654 ns instead of 3.979 ns, core skew 0.397 ns instead of 0.572 ns. The timing models, the insertion delays and the power of the integration notes are 1.1's.
+
+## Release 1.2
+
+Release 1.2 is the ECO of the saturation flag on the signed-off database of 1.1, made by make flag-eco from the patches in eco/ and signed off by signoff/fbrx_eco.toml (level fbrx_eco), which includes the locked limits of fbrx unchanged. rtl/, tb/ and the flow scripts of 1.1 are unchanged, so make signoff still builds and signs off 1.1. The ECO copies 78 cells (41 gates of the patched synthesis, 18 clones of gates of 1.1 at nets with no load to spare, 11 inverters, 3 read data gates and 5 registers), adds 6 repeaters and 12 diodes, removes 12 gates of 1.1, and moves no cell of 1.1. make eco-signoff runs the ECO, the sign-off command, the own checks, the clock report and the views with their comparisons. The release run, a clean checkout of the 1.2 commit with --release on a build folder that holds the stages of 1.1, is still to be made.
 
 ## Release 1.1
 
@@ -114,6 +137,9 @@ make views writes them into build/views (Integration notes, Hand-off views):
 
 ## Open items
 
+- Release 1.2 has not had its release run: a clean checkout of the 1.2 commit, make eco-signoff SIGNOFF_RELEASE=--release, with a build folder that holds only the stages of 1.1, which make keeps by their content stamps. The --record run that renewed the fbrx_eco rows of runs/signoff.csv ran the kit's extra DRC rules and took most of the session.
+- In release 1.2 the exact latency of one cycle from rounding to the flag is held by RTL assertions, which run in the RTL bench runs only. One mutant in the new logic survives, the lanes' pulse mask (saturated_result && run), because no port stimulus freezes a lane in the cycle after it rounds a clipped value (verification plan, Release 1.2).
+- The workload runs cannot clip at N = 48 with the standard prototype, so their end-of-run check of the flag compares 0 with 0; clipping is exercised by the burst, ringstall, mixed8 and resets runs.
 - Clock pin slew passes at 137.7 ps but misses release 1.1's aim of 135 ps. The two worst pins (gen_lane[0].u_lane/frozen and u_regs/u_sync_request/meta) hang on one padding sg13g2_buf_2 of the clock tree stage, 244 and 255 um away from it; the next ones (130 ps) are lane 2 registers that a gated tree's sg13g2_buf_8 reaches over 600 um.
 - The flow's estimate at global route and the extraction do not agree within 0.1 ns on the worst 200 setup endpoints: the worst slack agrees within 0.051 ns, but 89 endpoints are more than 0.1 ns apart, either way by up to 0.33 ns. The estimate reads short nets about 10% high and long nets up to a third low (runs, Global route against extraction, Release 1.1). The base layout meets setup without the ECO (+0.825 ns).
 - The route stage's 0.75 ns transition limit binds only its own repair; the extraction of 1.1 has 79 nets with edges over 0.75 ns, all within the library's limits.
