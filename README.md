@@ -139,6 +139,7 @@ make views writes them into build/views (Integration notes, Hand-off views):
 
 - Release 1.2 has not had its release run: a clean checkout of the 1.2 commit, make eco-signoff SIGNOFF_RELEASE=--release, with a build folder that holds only the stages of 1.1, which make keeps by their content stamps. The --record run that renewed the fbrx_eco rows of runs/signoff.csv ran the kit's extra DRC rules and took most of the session.
 - In release 1.2 the exact latency of one cycle from rounding to the flag is held by RTL assertions, which run in the RTL bench runs only. One mutant in the new logic survives, the lanes' pulse mask (saturated_result && run), because no port stimulus freezes a lane in the cycle after it rounds a clipped value (verification plan, Release 1.2).
+- In 1.2 the worst clock pin of 1.1 (gen_lane[0].u_lane/frozen, on a leaf the patch did not touch) reads 138.0 ps against 137.7 ps, on the flow's extraction at the typical corner. The new wires nearby are the likely cause; it was not traced further. Every other clock figure of 1.2 is within 2 ps of 1.1's.
 - The workload runs cannot clip at N = 48 with the standard prototype, so their end-of-run check of the flag compares 0 with 0; clipping is exercised by the burst, ringstall, mixed8 and resets runs.
 - Clock pin slew passes at 137.7 ps but misses release 1.1's aim of 135 ps. The two worst pins (gen_lane[0].u_lane/frozen and u_regs/u_sync_request/meta) hang on one padding sg13g2_buf_2 of the clock tree stage, 244 and 255 um away from it; the next ones (130 ps) are lane 2 registers that a gated tree's sg13g2_buf_8 reaches over 600 um.
 - The flow's estimate at global route and the extraction do not agree within 0.1 ns on the worst 200 setup endpoints: the worst slack agrees within 0.051 ns, but 89 endpoints are more than 0.1 ns apart, either way by up to 0.33 ns. The estimate reads short nets about 10% high and long nets up to a third low (runs, Global route against extraction, Release 1.1). The base layout meets setup without the ECO (+0.825 ns).
