@@ -175,6 +175,8 @@ Before and after, on the sign-off command's timing reports (worst slack at each 
      - 6,515
      - 6,520
 
+The frozen check of the sign-off command on the same database (signoff run signoff/fbrx_eco.toml --only frozen) gave cells_added 84, cells_removed 12, cells_resized 0, cells_moved 0 and nets_rerouted 294 (213 nets changed by the patch, the rest moved by the router), and passed with the 12 removed gates and 5 added registers as its exceptions. The goal on cells_added is 126.
+
 The worst clock pin of 1.1 is on a leaf that the patch did not touch, with the same three pins, and reads 0.3 ps slower on 1.2. The new wires that pass near it are the likely cause; this was not traced further, and it is the one existing clock pin found slower.
 
 Abstract

@@ -52,7 +52,7 @@ Figures of release 1.2 against 1.1's, from make eco-signoff SIGNOFF_RECORD=--rec
 | power | 45 mW goal; aim within 0.2 mW of 1.1 | 41.08 mW, the sum over the sign-off command's power table (41.17 mW on 1.1 the same way) | 41.17 mW |
 | clock network power | 16 mW | 12.52 mW | 12.51 mW |
 | cells_moved | 0 | 0 | |
-| cells_added | at most 1.5 times the patch's 84 logic cells, never above 800 | 84 logic cells (ECO count; the frozen check passed) | |
+| cells_added | at most 1.5 times the patch's 84 logic cells, never above 800 | 84 (frozen check: 12 removed, 0 resized, 0 moved, 294 nets rerouted) | |
 | scan, reset, SRAM clock, gating, utilization | as above | 6,520 of 6,520 flip-flops shifted; reset X clean; 0.032 ns; 98.6%; 52.94% | 6,515; clean; 0.032 ns; 98.6%; 52.94% |
 | abstract | pins, outline and straps of 1.1 | equal, antenna figures too | |
 | cell area, wire length | (reported) | 942,120 um2, 2,798,271 um | 941,170 um2, 2,787,333 um |
