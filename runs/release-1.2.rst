@@ -125,7 +125,7 @@ The sign-off run, make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in th
     views compare: every corner and mode, every port within 0.010 ns
     abstract: outline and pin shapes equal
 
-When this record was written the sign-off command was still in its DRC, which in a --record run includes the kit's extra rules (95 min on 1.1), and its goals and record checks come after it. On the first ECO result, which differs from the final one by the clones, two diodes and the reset and scan enable nets, the same run had finished the kit's main deck (front, back and wells) and extra rule sets 1 to 5 with no marker before it was stopped.
+When this record was written the sign-off command was still in its DRC, which in a --record run includes the kit's extra rules (95 min on 1.1), and its goals and record checks come after it. Of the DRC's decks, the kit's main deck (front, back and wells) and extra rule sets 1 to 5 had ended with no marker in their reports; extra rule set 0 was still running. On the first ECO result, which differs from the final one by the clones, two diodes and the reset and scan enable nets, the same run had finished the kit's main deck (front, back and wells) and extra rule sets 1 to 5 with no marker before it was stopped.
 
 Before and after, on the sign-off command's timing reports (worst slack at each corner) and power table, the own checks, the clock report and the flow's reports:
 

@@ -6,7 +6,7 @@ fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-sta
 
 The picture shows the layout of release 1.2, the signed-off layout of release 1.1 with the cells of the saturation flag ECO ringed in white (make flag-eco draws it with eco/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. clk enters on the east edge, and its trunk runs to the middle of the registers, where an H-tree feeds eight taps along the block.
 
-**Status: release 1.2 built, its --record sign-off run not finished, not yet released.** Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 as a functional ECO on the signed-off database of release 1.1 (runs, Release 1.2: saturation flag ECO). make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 had passed every check that had ended when this was written, lvs, rtl, equiv, frozen, slack and electrical among them; its DRC with the kit's extra rules, the goals and the record were still running, every own check passed, and the views were built, checked, within 0.010 ns of flat timing and equal to 1.1's abstract. The release run of 1.2, a clean checkout with the release bars, has not been made yet. Release 1.1 (commit 54bc9a4) is the released layout. A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
+**Status: release 1.2 built, its --record sign-off run not finished, not yet released.** Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 as a functional ECO on the signed-off database of release 1.1 (runs, Release 1.2: saturation flag ECO). make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 had passed every check that had ended when this was written, lvs, rtl, equiv, frozen, slack and electrical among them; of its DRC, the kit's main deck and five of the six extra rule sets had ended without a marker, while the last extra set, the goals and the record were still running, every own check passed, and the views were built, checked, within 0.010 ns of flat timing and equal to 1.1's abstract. The release run of 1.2, a clean checkout with the release bars, has not been made yet. Release 1.1 (commit 54bc9a4) is the released layout. A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
 
 ## RTL freeze
 
@@ -41,7 +41,7 @@ Figures are from the release run of 1.1: make signoff SIGNOFF_RELEASE=--release 
 
 ### Release 1.2
 
-Figures of release 1.2 against 1.1's, from make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 on the ECO database of 1.2 (runs, Release 1.2: saturation flag ECO). Every other target of the table above was checked again by that run and passed.
+Figures of release 1.2 against 1.1's, from make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 on the ECO database of 1.2 (runs, Release 1.2: saturation flag ECO). Every other target of the table above was checked again by that run and passed, except DRC, whose last extra rule set had not ended (see the status above).
 
 | target or aim of 1.2 | limit or aim | 1.2 | 1.1 |
 |---|---|---|---|
