@@ -268,12 +268,12 @@ Every run that decided something has a record in this folder. Slack is at the sl
      -
      - 941,940
      - Release 1.2: saturation flag ECO
-   * - 1.2 ECO with clones and diodes, sign-off with --record (make eco-signoff; DRC not finished at landing)
+   * - 1.2 ECO with clones and diodes, sign-off with --record (make eco-signoff, SIGNOFF PASS)
      - GDS
      - +0.746
      - 0
      - +0.056
      - 0
-     - 
+     - 0
      - 942,120
      - Release 1.2: saturation flag ECO

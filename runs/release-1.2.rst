@@ -125,7 +125,18 @@ The sign-off run, make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in th
     views compare: every corner and mode, every port within 0.010 ns
     abstract: outline and pin shapes equal
 
-When this record was written the sign-off command was still in its DRC, which in a --record run includes the kit's extra rules (95 min on 1.1), and its goals and record checks come after it. Of the DRC's decks, the kit's main deck (front, back and wells) and extra rule sets 1 to 5 had ended with no marker in their reports; extra rule set 0 was still running. On the first ECO result, which differs from the final one by the clones, two diodes and the reset and scan enable nets, the same run had finished the kit's main deck (front, back and wells) and extra rule sets 1 to 5 with no marker before it was stopped.
+The sign-off command then finished:
+
+::
+
+    PASS  drc          3 of 3 items passed, 5321 s
+            note: density was not checked
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=51140 ... cell_area_um2=9.4213e+05 wire_length_um=2.7983e+06 power_mw=41.076 period_ns=9.708 setup_slack_ns=0.74573 hold_slack_ns=0.055572 ...
+    SIGNOFF PASS fbrx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The run renewed runs/signoff.csv with the fbrx_eco figures and left the fbrx rows of 1.1 as they were.
 
 Before and after, on the sign-off command's timing reports (worst slack at each corner) and power table, the own checks, the clock report and the flow's reports:
 
@@ -195,7 +206,7 @@ The TopMetal1 straps are the shapes of the VDD and VSS pins, so they are equal t
 Not done or not checked
 -----------------------
 
-- The release run of 1.2 (a clean checkout of the 1.2 commit, with --release) was not made in this session. The sign-off command's run with --record took the kit's extra DRC rules, which the release bars leave out at this size, and lasted past the time for a release run.
+- The release run of 1.2 (a clean checkout of the 1.2 commit, with --release) was not made. The sign-off command's run with --record took the kit's extra DRC rules (5,321 s), which the release bars leave out at this size, and ended too late for a release run in the same session.
 - The exact latency of one cycle from rounding to the flag is held by two RTL assertions that run in the RTL bench runs. The netlist runs check only that the flag is set before the clipped value's beat reaches the port.
 - The lane's and the pilot estimator's pulse masks (saturated_result && run) survive as a mutant: no port stimulus freezes a unit in the cycle after it rounds a clipped value (verification plan, Release 1.2).
 - The workload runs cannot clip at N = 48 with the standard prototype, so their end-of-run flag check compares 0 with 0. Clipping is exercised in the burst, ringstall, mixed8 and resets runs.

@@ -14,3 +14,18 @@ fbrx,setup_slack_ns,0.74956
 fbrx,synth_cells,50936
 fbrx,timed_endpoints,38629
 fbrx,wire_length_um,2.78733e+06
+fbrx_eco,bench_mixed_cycles,23361
+fbrx_eco,bench_symbol_cycles,20951
+fbrx_eco,cell_area_um2,942127
+fbrx_eco,core_area_um2,3.4247e+06
+fbrx_eco,die_area_um2,3.60051e+06
+fbrx_eco,excepted_endpoints,358
+fbrx_eco,exceptions,14
+fbrx_eco,hold_slack_ns,0.055572
+fbrx_eco,max_delays_ns,9.708
+fbrx_eco,period_ns,9.708
+fbrx_eco,power_mw,41.0756
+fbrx_eco,setup_slack_ns,0.745731
+fbrx_eco,synth_cells,51140
+fbrx_eco,timed_endpoints,38659
+fbrx_eco,wire_length_um,2.79827e+06

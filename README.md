@@ -6,7 +6,7 @@ fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-sta
 
 The picture shows the layout of release 1.2, the signed-off layout of release 1.1 with the cells of the saturation flag ECO ringed in white (make flag-eco draws it with eco/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. clk enters on the east edge, and its trunk runs to the middle of the registers, where an H-tree feeds eight taps along the block.
 
-**Status: release 1.2 built, its --record sign-off run not finished, not yet released.** Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 as a functional ECO on the signed-off database of release 1.1 (runs, Release 1.2: saturation flag ECO). make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 had passed every check that had ended when this was written, lvs, rtl, equiv, frozen, slack and electrical among them; of its DRC, the kit's main deck and five of the six extra rule sets had ended without a marker, while the last extra set, the goals and the record were still running, every own check passed, and the views were built, checked, within 0.010 ns of flat timing and equal to 1.1's abstract. The release run of 1.2, a clean checkout with the release bars, has not been made yet. Release 1.1 (commit 54bc9a4) is the released layout. A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
+**Status: release 1.2 signed off by a --record run, not yet released.** Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 as a functional ECO on the signed-off database of release 1.1 (runs, Release 1.2: saturation flag ECO). make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 gave SIGNOFF PASS on signoff/fbrx_eco.toml (30 checks, DRC with the kit's extra rules in 5,321 s), every own check passed, and the views were built, checked, within 0.010 ns of flat timing and equal to 1.1's abstract. That run wrote the fbrx_eco rows of runs/signoff.csv. The release run of 1.2, a clean checkout with the release bars, has not been made yet. Release 1.1 (commit 54bc9a4) is the released layout. A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
 
 ## RTL freeze
 
@@ -41,7 +41,7 @@ Figures are from the release run of 1.1: make signoff SIGNOFF_RELEASE=--release 
 
 ### Release 1.2
 
-Figures of release 1.2 against 1.1's, from make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 on the ECO database of 1.2 (runs, Release 1.2: saturation flag ECO). Every other target of the table above was checked again by that run and passed, except DRC, whose last extra rule set had not ended (see the status above).
+Figures of release 1.2 against 1.1's, from make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 on the ECO database of 1.2 (runs, Release 1.2: saturation flag ECO). Every other target of the table above was checked again by that run and passed.
 
 | target or aim of 1.2 | limit or aim | 1.2 | 1.1 |
 |---|---|---|---|
@@ -63,7 +63,7 @@ Figures of release 1.2 against 1.1's, from make eco-signoff SIGNOFF_RECORD=--rec
 |---|---|---|
 | 1.0 | 00a34c1 | first hand-off |
 | 1.1 | 54bc9a4 | same outline, pins, layers and TopMetal1 straps; antenna figures of 90 pins changed (run the chip's antenna check again); clk insertion 2.65 ns mean at the slow corner instead of 3.98 ns, so the chip's clock balance and the timing models must be taken anew; power 41.2 mW instead of 53.2 mW |
-| 1.2 | not released yet; record run on a6a5e53 | no pin, outline, strap or antenna figure change; ID revision 0x02 and STATUS[4] saturated (sticky, write 1 to clear); new netlist, parasitics, GDS and timing models, whose clock tree arcs moved by at most 3 ps |
+| 1.2 | not released yet; signed off by the --record run on a6a5e53 | no pin, outline, strap or antenna figure change; ID revision 0x02 and STATUS[4] saturated (sticky, write 1 to clear); new netlist, parasitics, GDS and timing models, whose clock tree arcs moved by at most 3 ps |
 
 Figures of 1.1 are in the targets above and in runs (Release 1.1: clock power recovery), against 1.0's: 2,946 clock cells on clk instead of 3,642, 691 hold buffers instead of 1,076, mean insertion at the slow corner 2.654 ns instead of 3.979 ns, core skew 0.397 ns instead of 0.572 ns. The timing models, the insertion delays and the power of the integration notes are 1.1's.
 
@@ -137,7 +137,7 @@ make views writes them into build/views (Integration notes, Hand-off views):
 
 ## Open items
 
-- Release 1.2 has not had its release run: a clean checkout of the 1.2 commit, make eco-signoff SIGNOFF_RELEASE=--release, with a build folder that holds only the stages of 1.1, which make keeps by their content stamps. The --record run that renewed the fbrx_eco rows of runs/signoff.csv ran the kit's extra DRC rules and took most of the session.
+- Release 1.2 has not had its release run: a clean checkout of the 1.2 commit, make eco-signoff SIGNOFF_RELEASE=--release, with a build folder that holds only the stages of 1.1, which make keeps by their content stamps. The --record run that wrote the fbrx_eco rows of runs/signoff.csv ran the kit's extra DRC rules and took most of the session.
 - In release 1.2 the exact latency of one cycle from rounding to the flag is held by RTL assertions, which run in the RTL bench runs only. One mutant in the new logic survives, the lanes' pulse mask (saturated_result && run), because no port stimulus freezes a lane in the cycle after it rounds a clipped value (verification plan, Release 1.2).
 - In 1.2 the worst clock pin of 1.1 (gen_lane[0].u_lane/frozen, on a leaf the patch did not touch) reads 138.0 ps against 137.7 ps, on the flow's extraction at the typical corner. The new wires nearby are the likely cause; it was not traced further. Every other clock figure of 1.2 is within 2 ps of 1.1's.
 - The workload runs cannot clip at N = 48 with the standard prototype, so their end-of-run check of the flag compares 0 with 0; clipping is exercised by the burst, ringstall, mixed8 and resets runs.
