@@ -99,3 +99,28 @@ eco-signoff: flag-eco
 	    test "$$(cat $(ECO_SIGNOFF_LOGS)/$$part.status)" = 0 || { echo "eco-signoff: $$part failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# every clock pin of 1.1 against 1.2 at the typical corner, on each database's flow extraction
+# It fails while any pin of 1.1 on a leaf that took no new register reads slower. clock-pin-compare-self compares 1.1
+# with itself, which must pass, and a copy of 1.2's dump with a garbled line, which must fail.
+CLOCK_PINS_WORK = build/checks-flag/clock-pins
+CLOCK_PINS = FBRX_ROOT=$(CURDIR) timeout 1800 openroad -no_splash -threads 1 -exit eco/clock_pins.tcl
+CLOCK_PINS_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fbrx
+
+.PHONY: clock-pin-compare clock-pin-compare-self
+
+$(CLOCK_PINS_WORK)/%.txt: $(CLOCK_PINS_RESULTS)/%/6_final.odb $(CLOCK_PINS_RESULTS)/%/6_final.spef eco/clock_pins.tcl
+	@mkdir -p $(CLOCK_PINS_WORK)
+	@rm -f $@
+	@CLOCK_PINS_DB=$< CLOCK_PINS_SPEF=$(word 2,$^) CLOCK_PINS_OUT=$@ $(CLOCK_PINS) > $(CLOCK_PINS_WORK)/$*.log 2>&1 \
+	    || { tail -5 $(CLOCK_PINS_WORK)/$*.log; exit 1; }
+
+clock-pin-compare: $(CLOCK_PINS_WORK)/eco.txt $(CLOCK_PINS_WORK)/$(FLAG_VARIANT).txt
+	@python3 -B eco/clock_pins.py $^ > $(CLOCK_PINS_WORK)/compare.txt; status=$$?; cat $(CLOCK_PINS_WORK)/compare.txt; exit $$status
+
+clock-pin-compare-self: $(CLOCK_PINS_WORK)/eco.txt $(CLOCK_PINS_WORK)/$(FLAG_VARIANT).txt
+	@python3 -B eco/clock_pins.py $< $< | grep CHECK
+	@sed '5s/ [^ ]* / slow /' $(word 2,$^) > $(CLOCK_PINS_WORK)/garbled.txt
+	@if python3 -B eco/clock_pins.py $< $(CLOCK_PINS_WORK)/garbled.txt; then \
+	    echo "clock pin comparison passed a garbled dump"; exit 1; \
+	else echo "clock pin comparison fails on a garbled dump, as it must"; fi
