@@ -86,4 +86,4 @@ The plan of the saturation flag and of its ECO on the layout of release 1.1 was 
      - The flag register is ungated. The nearest ungated leaf with loads to spare is a padding buffer that already gives the slowest clock pin of 1.1 (137.7 ps against 150), and next to lane 2's rounding registers the nearest leaf with a spare load can belong to another clock gate, which changes the register's enable and fails equivalence.
      - medium
      - A new register takes a leaf of its own clock or clock gate with a load to spare and no clock pin over 100 ps in the extraction of 1.1, and is placed within 30 um of the leaf's buffer. Without such a leaf, a new sg13g2_buf_4 leaf is added under the same gate and listed in the clock tree exceptions.
-     - the clock pin slew, skew and SRAM clock checks and equiv on the ECO's database; the clock report in the ECO's run record
+     - the clock pin slew, skew and SRAM clock checks and equiv on the ECO's database; the clock report in the ECO's run record; make clock-pin-compare, which fails on 1.2: 438 pins of 1.1 on untouched leaves read up to 1.5 ps slower through coupling to new and moved wires

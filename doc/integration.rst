@@ -3,7 +3,7 @@ Integration notes
 
 The chip has two fbrx slices, one for each sector. Each slice takes the samples of its sector's 24 streams from the down-converter on its north edge and sends subcarrier results to the equalizer and turbo decoder on its south edge. Both slices sit on the configuration ring, which enters and leaves on the west edge, and clock and test enter on the east edge. A slice is one flat IHP SG13G2 block of 3,794.88 x 948.78 um with six SRAMs. Its signals are routed on Metal1 to Metal5, its supply straps are on TopMetal1, and TopMetal2 over the block belongs to the chip.
 
-Figures marked 1.2 were measured on the ECO database of release 1.2 by make eco-signoff SIGNOFF_RECORD=--record (runs, Release 1.2: saturation flag ECO). Figures marked 1.1 were measured on the signed-off layout of release 1.1: the routed database after the scripted ECO, built by the release run of 1.1 from a clean checkout with an empty build folder (runs, Release 1.1: clock power recovery). Figures marked route-5 were measured on the layout of release 1.0 (Sign-off of route-5, Release 1.0) and were not measured again later. Every figure must be measured again on any later layout.
+Figures marked 1.2 were measured on the ECO database of release 1.2 (commit 2dee3a0) by make eco-signoff SIGNOFF_RECORD=--record on a6a5e53; the release run of 2dee3a0 built the same database byte for byte and its record check found the same sign-off figures (runs, Release 1.2: saturation flag ECO). Figures marked 1.1 were measured on the signed-off layout of release 1.1: the routed database after the scripted ECO, built by the release run of 1.1 from a clean checkout with an empty build folder (runs, Release 1.1: clock power recovery). Figures marked route-5 were measured on the layout of release 1.0 (Sign-off of route-5, Release 1.0) and were not measured again later. Every figure must be measured again on any later layout.
 
 Release 1.2
 -----------

@@ -205,6 +205,6 @@ The ECO is one stage (make flag-eco, eco/flag.tcl) on the ECO result of 1.1:
 - The patched RTL is synthesized with the flow's settings (variant flag). eco/cones.py simulates both netlists with the same random values on every register, macro output and input, and walks back from the next state of each new register and each register whose next state changed. It stops at the first net that 1.1 has, or has inverted, and that a SAT run proves equal, and copies the cells in front of it. A changed read data bit keeps 1.1's logic where one gate can add or remove the changed term. 1.1's gates that no longer have a reader are removed.
 - New cells are placed in runs of fill next to the logic they join, on the rows' site grid, with every cell of 1.1 locked. A long pulse wire gets sg13g2_buf_4 repeaters every 550 um, and a gate at the end of a wire over 250 um a diode.
 - A new register takes the nearest leaf of its own clock or clock gate with a load to spare under the fanout limit of 8 and no clock pin over 100 ps at the typical corner in 1.1's extraction, and is placed within 30 um of the leaf's buffer. It is a scan flip-flop and goes into the chain ahead of the nearest scan register that is not a synchronizer stage.
-- Only nets whose pins changed are routed again, by incremental global routing and detailed routing, with antenna repair and fill where the new cells left room.
+- Only nets whose pins changed are routed again, by incremental global routing and detailed routing, with antenna repair and fill where the new cells left room. The detailed router also moves neighbours to clear its markers: in 1.2, 81 nets of 1.1, 18 clock leaves among them. Leaf nets have no non-default rule, so new wires may run beside them at minimum spacing; that is why 1.2 misses the rule that no existing clock pin gets slower (runs, Release 1.2: saturation flag ECO, Clock pins of 1.1 in 1.2).
 
 The patch of release 1.2 is counted in runs (Release 1.2: saturation flag ECO), and the goal on cells_added in signoff/fbrx_eco.frozen.toml is 1.5 times that count. The sign-off configuration signoff/fbrx_eco.toml (level fbrx_eco) includes the locked limits of fbrx unchanged and adds the [frozen] table that eco/frozen.py writes from the ECO's log: start at 1.1's database, ports, pins, pin order, outline, placement and clock tree kept, with every removed gate and fill cell and every added register named.

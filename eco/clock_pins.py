@@ -61,8 +61,8 @@ def main():
             rows.append((after[pin][0] - slew, pin, slew, after[pin][0], after[pin][1] in touched))
     rows.sort(reverse=True)
     print(f"worst pin: 1.1 {max(before.items(), key=lambda item: item[1][0])[0]} "
-          f"{max(slew for slew, _ in before.values()):.1f} ps; "
-          f"1.2 {max(after.items(), key=lambda item: item[1][0])[0]} {max(slew for slew, _ in after.values()):.1f} ps")
+          f"{max(slew for slew, _ in before.values()):.2f} ps; "
+          f"1.2 {max(after.items(), key=lambda item: item[1][0])[0]} {max(slew for slew, _ in after.values()):.2f} ps")
 
     status = 0
     for label, group in (("on leaves that took a new register", [row for row in rows if row[4]]),

@@ -107,7 +107,7 @@ CLOCK_PINS_WORK = build/checks-flag/clock-pins
 CLOCK_PINS = FBRX_ROOT=$(CURDIR) timeout 1800 openroad -no_splash -threads 1 -exit eco/clock_pins.tcl
 CLOCK_PINS_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fbrx
 
-.PHONY: clock-pin-compare clock-pin-compare-self
+.PHONY: clock-pin-compare clock-pin-compare-self leaf-coupling
 
 $(CLOCK_PINS_WORK)/%.txt: $(CLOCK_PINS_RESULTS)/%/6_final.odb $(CLOCK_PINS_RESULTS)/%/6_final.spef eco/clock_pins.tcl
 	@mkdir -p $(CLOCK_PINS_WORK)
@@ -124,3 +124,7 @@ clock-pin-compare-self: $(CLOCK_PINS_WORK)/eco.txt $(CLOCK_PINS_WORK)/$(FLAG_VAR
 	@if python3 -B eco/clock_pins.py $< $(CLOCK_PINS_WORK)/garbled.txt; then \
 	    echo "clock pin comparison passed a garbled dump"; exit 1; \
 	else echo "clock pin comparison fails on a garbled dump, as it must"; fi
+
+# the cause on each untouched leaf that has a slower pin: rerouted, or the neighbour that gained the most coupling
+leaf-coupling: $(CLOCK_PINS_WORK)/eco.txt $(CLOCK_PINS_WORK)/$(FLAG_VARIANT).txt
+	@python3 -B eco/leaf_coupling.py $^ $(CLOCK_PINS_RESULTS)/eco/6_final.spef $(FLAG_RESULTS)/6_final.spef

@@ -277,3 +277,21 @@ Every run that decided something has a record in this folder. Slack is at the sl
      - 0
      - 942,120
      - Release 1.2: saturation flag ECO
+   * - 1.2 release run (make eco-signoff SIGNOFF_RELEASE=--release, clean checkout of 2dee3a0, build folder with only 1.1's stages, SIGNOFF PASS)
+     - GDS
+     - +0.746
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 942,120
+     - Release 1.2: saturation flag ECO
+   * - 1.2 clock pins against 1.1 (make clock-pin-compare, make leaf-coupling on the release run's databases; 438 pins slower, fails)
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.2: saturation flag ECO

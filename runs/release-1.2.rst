@@ -74,7 +74,7 @@ A register whose leaf lay further than 30 um from its target was placed 30 um fr
 Routing
 -------
 
-213 nets changed, and their 127 wires were removed before incremental global routing and detailed routing. Untouched nets with a non-default rule lost it while the router ran, as in the ECO of 1.1, and the five clock leaves kept theirs. The router's passes went from 421 markers to 193, 193, 10 and 0. check_antennas found no violation, so no repair ran. Fill went back where the new cells left room: 161 fill cells of 1.1 were removed and 185 added.
+213 nets changed, and their 127 wires were removed before incremental global routing and detailed routing. Untouched nets with a non-default rule (11 nets of the trunk and H-tree, and 374 upper-level nets of the trees that the tree builder made) lost it while the router ran, as in the ECO of 1.1, and got it back afterwards. No leaf net of 1.1 has a non-default rule, the five that took a new register included. The router's passes went from 421 markers to 193, 193, 10 and 0. check_antennas found no violation, so no repair ran. Fill went back where the new cells left room: 161 fill cells of 1.1 were removed and 185 added.
 
 On the first complete ECO result the new gate at lane 2's round_valid, hundreds of microns from its driver, broke the Metal3 antenna ratio (256.6 against 200). Three rounds of repair_antennas with the fill removed did not clear it, because each new diode and route left the same long wire. Diodes are now placed before routing at every gate at the end of a wire over 250 um, new or of 1.1.
 
@@ -161,9 +161,9 @@ Before and after, on the sign-off command's timing reports (worst slack at each 
    * - clk insertion, slow: earliest, mean, latest
      - 2.444, 2.654, 2.841 ns
      - 2.444, 2.655, 2.843 ns
-   * - worst register clock pin slew, typical (flow extraction)
-     - 137.7 ps at gen_lane[0].u_lane/frozen
-     - 138.0 ps at the same pin
+   * - worst register clock pin slew, typical (flow extraction, make clock-pin-compare)
+     - 137.68 ps at gen_lane[0].u_lane/frozen
+     - 138.05 ps at the same pin
    * - new registers' clock pin slew, typical
      -
      - 30.1 to 39.6 ps
@@ -188,7 +188,49 @@ Before and after, on the sign-off command's timing reports (worst slack at each 
 
 The frozen check of the sign-off command on the same database (signoff run signoff/fbrx_eco.toml --only frozen) gave cells_added 84, cells_removed 12, cells_resized 0, cells_moved 0 and nets_rerouted 294 (213 nets changed by the patch, the rest moved by the router), and passed with the 12 removed gates and 5 added registers as its exceptions. The goal on cells_added is 126.
 
-The worst clock pin of 1.1 is on a leaf that the patch did not touch, with the same three pins, and reads 0.3 ps slower on 1.2. The new wires that pass near it are the likely cause; this was not traced further, and it is the one existing clock pin found slower.
+The worst clock pin of 1.1 is on a leaf that the patch did not touch, with the same three pins, and reads 0.37 ps slower on 1.2. The next section traces it and compares every other clock pin.
+
+Clock pins of 1.1 in 1.2
+------------------------
+
+The plan asks that no existing clock pin gets slower. make clock-pin-compare (eco/clock_pins.tcl, eco/clock_pins.py) reads each database with its flow extraction at the typical corner, one session each, and compares the slew of every register and SRAM clock pin of 1.1 with the same pin in 1.2. A pin counts as slower from 0.05 ps, so that it shows as +0.1 ps. On the databases of the release run (equal to those of the --record run, see Release run):
+
+::
+
+    pins: 6521 in 1.1, 6526 in 1.2; 5 new, 0 of 1.1 missing
+    leaves whose load count changed: 5
+    worst pin: 1.1 gen_lane[0].u_lane/frozen$_DFF_PN0_/CLK 137.68 ps; 1.2 gen_lane[0].u_lane/frozen$_DFF_PN0_/CLK 138.05 ps
+    pins of 1.1 on leaves that took a new register: 23; 23 slower, up to +9.6 ps, 0 faster, 0 within 0.05 ps
+    pins of 1.1 on untouched leaves: 6498; 438 slower, up to +1.5 ps, 82 faster, 5978 within 0.05 ps
+      +1.5 ps gen_lane[2].u_lane/round_imag[25]$_DFF_PN0_/CLK: 30.8 to 32.3 ps
+      +1.4 ps u_regs/gen_bandwidth[0].staged[5]$_DFF_PN0_/CLK: 34.4 to 35.8 ps
+      +1.4 ps u_intake/gen_fifo[1].gen_entry[4].value[36]$_DFF_PN0_/CLK: 33.3 to 34.6 ps
+    CHECK no existing clock pin slower (untouched leaves): 438 slower: FAIL
+
+The comparison passes on 1.1 against itself and fails on a dump with a garbled line (make clock-pin-compare-self).
+
+The requirement is missed. The pins on the five leaves that took a new register carry its load, as the leaf rule allows, and stay between 30 and 40 ps. The 438 pins on untouched leaves sit on 98 of the 1,405 other leaves, and their slew rose by at most 1.5 ps. make leaf-coupling (eco/leaf_coupling.py) compares each of those 98 leaf nets in the two extractions:
+
+::
+
+    leaves: 1410 in 1.1, 5 took a new register, 18 untouched leaves rerouted
+    untouched leaves with a pin slower by 0.05 ps or more: 98
+      only ground capacitance grew: 44
+      net of 1.1 with changed wiring: 26
+      new net of the patch: 14
+      leaf rerouted: 11
+      another clock net: 3
+      +1.5 ps clknet_4_6__leaf_gen_lane\[2\].u_lane\/clk_round: +3.33 fF in all; new net of the patch, gen_lane\[2\]\.u_lane/flag_07213_clone +4.71 fF
+      +1.4 ps clknet_2_2__leaf_u_regs\/gen_bandwidth\[0\].word_clk: +2.79 fF in all; net of 1.1 with changed wiring, u_regs/net18146 +1.20 fF
+      +1.4 ps clknet_3_2__leaf_u_intake\/gen_fifo\[1\].gen_entry\[4\].clk_entry: +2.85 fF in all; new net of the patch, gen_lane\[1\]\.u_lane/flag_saturation +4.00 fF
+
+- 11 of the 98 leaves were rerouted by the detailed router (their resistance networks differ), among the neighbours it moved to clear its markers; it rerouted 18 untouched leaves in all.
+- On 14, the largest new coupling is to a net that the patch added: lane 2's clk_round leaf gained 4.7 fF to a cloned gate's output that runs beside it, and two clk_entry leaves of the intake gained 4.0 and 2.6 fF to lane 1's flag_saturation wire on its way to u_regs.
+- On 26, it is to a net of 1.1 whose wiring changed: a net that the patch reconnected (a reset or scan enable net that gave a new register its load, a cut net) or one that the router moved. On 3, it is to another clock net.
+- On 44, no neighbour gained 0.05 fF and only the capacitance to ground grew: 41 of them by +0.1 ps, two by +0.2 and +0.3 ps, and one by +0.9 ps (lane 2's clknet_4_5 clk_round leaf, 1.6 fF more to ground with its wiring unchanged).
+- frozen's leaf net (clknet_delay_48723241, wiring unchanged) gained 0.23 fF to the reset net gen_lane[0].u_lane/net19518, from which lane 0's new register takes its reset: that net's new branch runs next to the leaf.
+
+Leaf nets carry no non-default rule in 1.1 (only the trunk, the H-tree and the upper levels of the gated trees do), so new and moved wires may lie at minimum spacing beside them, and the router may rip them up like any other net. Meeting the requirement would need the ECO's router to leave every clock net where it is and keep new wires clear of them, for example by holding the clock nets as special nets while the changed nets are routed and giving the long new wires a spacing rule. That was not tried in this release.
 
 Abstract
 --------
@@ -203,10 +245,50 @@ make abstract-compare compared the LEF of 1.2 with that of 1.1 (built by make vi
 
 The TopMetal1 straps are the shapes of the VDD and VSS pins, so they are equal too. No antenna figure changed, because no port net was touched. The check was seen to fail on a copy of 1.1's LEF with one RECT of the clk pin moved.
 
+Release run
+-----------
+
+Release 1.2 is commit 2dee3a0. A clean clone of it at /work/rel11 ran make eco-signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14 from 04:38:31 to 05:39:31 UTC on 2026-12-23, 1 h 1 min in all, and exited 0. Its build folder held only what the release run of 1.1 (54bc9a4) had left in it, at the same checkout path: the stages of 1.1 with their content stamps, 1.1's views, own check results and sign-off logs. Nothing of 1.2 was in it.
+
+- make kept every stage of 1.1 by its stamp (synth, floorplan, place, cts, route, final, eco: "inputs unchanged, stage kept"), so the files that build 1.1 are unchanged since 54bc9a4.
+- It rebuilt every stage of 1.2: the patched copies and cases, the synthesis of the patched RTL, the functional patch, and the ECO with its report, GDS, [frozen] table and picture, in about 22 minutes. The [frozen] table it wrote equals the committed one (the checkout was clean after the run), and its DEF and netlist equal those of the --record run byte for byte, its extraction too apart from the header's date.
+- The sign-off command took 38 min 55 s with the release bars. The own checks with the clock report, and the views with their check, their comparison and the abstract comparison, ran beside it and passed. Before the abstract comparison, make rebuilt 1.1's abstract and netlist from 1.1's ECO result, because the views are judged by file dates and the fresh checkout's flow/views.tcl was newer than them; both came out equal to those of 1.1's release run.
+
+::
+
+    PASS  frozen       7 of 7 items passed, 405 s
+    PASS  equiv        6 of 6 items passed, 760 s
+    PASS  power        4 of 4 items passed, 1100 s
+    PASS  routing      6 of 6 items passed, 1711 s
+    PASS  ir           2 of 2 items passed, 1754 s
+    PASS  lvs          13 of 13 items passed, 2230 s
+    PASS  rtl          7 of 7 items passed, 2291 s
+            note: not a full proof: 459 of 21490 compare points rest on 20000 random cycles (...)
+    PASS  drc          3 of 3 items passed, 2340 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=9.4213e+05 wire_length_um=2.7983e+06 power_mw=41.076 period_ns=9.708 setup_slack_ns=0.74573 hold_slack_ns=0.055572 ...
+    SIGNOFF PASS fbrx_eco: 31 passed; not applicable: rebuilt, levels, faults
+    CHECK scan_shift 6520 6520 PASS flag/6_final.v
+    CHECK reset_xcheck 0 0 PASS rtl
+    CHECK clock_skew 0.399 0.6 PASS flag/6_final
+    CHECK sram_clock 0.032 0.3 PASS flag/6_final
+    CHECK gating_share 98.6 85.0 PASS flag/6_final
+    CHECK clock_power 12.52 16.0 PASS flag/6_final
+    CHECK utilization 52.94 53.0 PASS base/2_1_floorplan
+    views check: passed
+    views compare: every corner and mode, every port within 0.010 ns
+    abstract: outline and pin shapes equal
+
+Every other check of the sign-off command passed as in the --record run, and the record check compared the run's figures with the fbrx_eco rows of runs/signoff.csv and found them equal. The mutants check names the five survivors of the verification plan: the four of 1.1 and the lanes' pulse mask. The figures of this record stand for the release run too.
+
 Not done or not checked
 -----------------------
 
-- The release run of 1.2 (a clean checkout of the 1.2 commit, with --release) was not made. The sign-off command's run with --record took the kit's extra DRC rules (5,321 s), which the release bars leave out at this size, and ended too late for a release run in the same session.
+- The plan's rule that no existing clock pin gets slower is not met: 438 pins of 1.1 on untouched leaves read up to 1.5 ps slower, and make clock-pin-compare fails (Clock pins of 1.1 in 1.2). No fix was tried.
+- The release run does not run the kit's extra DRC rules at this size; the --record run did (5,321 s, no marker), on the same database.
 - The exact latency of one cycle from rounding to the flag is held by two RTL assertions that run in the RTL bench runs. The netlist runs check only that the flag is set before the clipped value's beat reaches the port.
 - The lane's and the pilot estimator's pulse masks (saturated_result && run) survive as a mutant: no port stimulus freezes a unit in the cycle after it rounds a clipped value (verification plan, Release 1.2).
 - The workload runs cannot clip at N = 48 with the standard prototype, so their end-of-run flag check compares 0 with 0. Clipping is exercised in the burst, ringstall, mixed8 and resets runs.

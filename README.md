@@ -6,7 +6,7 @@ fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-sta
 
 The picture shows the layout of release 1.2, the signed-off layout of release 1.1 with the cells of the saturation flag ECO ringed in white (make flag-eco draws it with eco/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. clk enters on the east edge, and its trunk runs to the middle of the registers, where an H-tree feeds eight taps along the block.
 
-**Status: release 1.2 signed off by a --record run, not yet released.** Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 as a functional ECO on the signed-off database of release 1.1 (runs, Release 1.2: saturation flag ECO). make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 gave SIGNOFF PASS on signoff/fbrx_eco.toml (30 checks, DRC with the kit's extra rules in 5,321 s), every own check passed, and the views were built, checked, within 0.010 ns of flat timing and equal to 1.1's abstract. That run wrote the fbrx_eco rows of runs/signoff.csv. The release run of 1.2, a clean checkout with the release bars, has not been made yet. Release 1.1 (commit 54bc9a4) is the released layout. A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
+**Status: release 1.2 (commit 2dee3a0) is released.** Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 as a functional ECO on the signed-off database of release 1.1 (runs, Release 1.2: saturation flag ECO). A clean checkout of 2dee3a0 ran make eco-signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14 in 1 h 1 min, on a build folder that held only the stages and results of 1.1's release run: make kept every stage of 1.1 by its content stamp and rebuilt every stage of 1.2. The sign-off command gave SIGNOFF PASS on signoff/fbrx_eco.toml with the release bars (31 checks, the record check against the fbrx_eco rows of runs/signoff.csv among them), every own check passed, and the views were built, checked, within 0.010 ns of flat timing and equal to 1.1's abstract. The fbrx_eco rows come from make eco-signoff SIGNOFF_RECORD=--record on a6a5e53, which ran the kit's extra DRC rules too (5,321 s) and built the same database byte for byte. One rule of the plan is missed: 438 clock pins of 1.1 on leaves the patch did not touch read up to 1.5 ps slower (Open items). Release 1.1 is commit 54bc9a4. A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
 
 ## RTL freeze
 
@@ -41,14 +41,15 @@ Figures are from the release run of 1.1: make signoff SIGNOFF_RELEASE=--release 
 
 ### Release 1.2
 
-Figures of release 1.2 against 1.1's, from make eco-signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=14 in the working checkout of a6a5e53 on the ECO database of 1.2 (runs, Release 1.2: saturation flag ECO). Every other target of the table above was checked again by that run and passed.
+Figures of release 1.2 against 1.1's, from the release run of 1.2 (make eco-signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14 on a clean checkout of 2dee3a0) and make clock-pin-compare on its databases (runs, Release 1.2: saturation flag ECO). The --record run on a6a5e53 built the same database and gave the same figures. Every other target of the table above was checked again by the release run and passed.
 
 | target or aim of 1.2 | limit or aim | 1.2 | 1.1 |
 |---|---|---|---|
 | setup, func | 9.708 ns, slow corner | +0.746 ns (+2.726 typical, +3.220 fast), +8.557 ns in shift (aim within 0.05 ns of 1.1) | +0.750 ns |
 | hold | 0 ns at every corner | +0.056 ns fast, +0.105 typical, +0.194 slow | +0.056 ns fast |
 | core skew | 0.6 ns; aim within 0.02 ns of 1.1 | 0.399 ns (own script) | 0.397 ns |
-| clock pin slew | 150 ps; aim 135 ps for the new registers | new registers 30.1 to 39.6 ps; block 138.0 ps at gen_lane[0].u_lane/frozen, whose leaf the patch did not touch (typical corner, flow extraction; 137.7 ps on 1.1 the same way) | 137.7 ps |
+| clock pin slew | 150 ps; aim 135 ps for the new registers | new registers 30.1 to 39.6 ps; block 138.05 ps at gen_lane[0].u_lane/frozen, whose leaf the patch did not touch (typical corner, flow extraction) | 137.68 ps |
+| existing clock pins | none slower | missed: 438 of the 6,498 pins on untouched leaves slower, by at most 1.5 ps; the 23 pins on the five leaves that took a new register by up to 9.6 ps, to at most 39.6 ps (make clock-pin-compare) | |
 | power | 45 mW goal; aim within 0.2 mW of 1.1 | 41.08 mW, the sum over the sign-off command's power table (41.17 mW on 1.1 the same way) | 41.17 mW |
 | clock network power | 16 mW | 12.52 mW | 12.51 mW |
 | cells_moved | 0 | 0 | |
@@ -63,13 +64,13 @@ Figures of release 1.2 against 1.1's, from make eco-signoff SIGNOFF_RECORD=--rec
 |---|---|---|
 | 1.0 | 00a34c1 | first hand-off |
 | 1.1 | 54bc9a4 | same outline, pins, layers and TopMetal1 straps; antenna figures of 90 pins changed (run the chip's antenna check again); clk insertion 2.65 ns mean at the slow corner instead of 3.98 ns, so the chip's clock balance and the timing models must be taken anew; power 41.2 mW instead of 53.2 mW |
-| 1.2 | not released yet; signed off by the --record run on a6a5e53 | no pin, outline, strap or antenna figure change; ID revision 0x02 and STATUS[4] saturated (sticky, write 1 to clear); new netlist, parasitics, GDS and timing models, whose clock tree arcs moved by at most 3 ps |
+| 1.2 | 2dee3a0 | no pin, outline, strap or antenna figure change; ID revision 0x02 and STATUS[4] saturated (sticky, write 1 to clear); new netlist, parasitics, GDS and timing models, whose clock tree arcs moved by at most 3 ps |
 
 Figures of 1.1 are in the targets above and in runs (Release 1.1: clock power recovery), against 1.0's: 2,946 clock cells on clk instead of 3,642, 691 hold buffers instead of 1,076, mean insertion at the slow corner 2.654 ns instead of 3.979 ns, core skew 0.397 ns instead of 0.572 ns. The timing models, the insertion delays and the power of the integration notes are 1.1's.
 
 ## Release 1.2
 
-Release 1.2 is the ECO of the saturation flag on the signed-off database of 1.1, made by make flag-eco from the patches in eco/ and signed off by signoff/fbrx_eco.toml (level fbrx_eco), which includes the locked limits of fbrx unchanged. rtl/, tb/ and the flow scripts of 1.1 are unchanged, so make signoff still builds and signs off 1.1. The ECO copies 78 cells (41 gates of the patched synthesis, 18 clones of gates of 1.1 at nets with no load to spare, 11 inverters, 3 read data gates and 5 registers), adds 6 repeaters and 12 diodes, removes 12 gates of 1.1, and moves no cell of 1.1. make eco-signoff runs the ECO, the sign-off command, the own checks, the clock report and the views with their comparisons. The release run, a clean checkout of the 1.2 commit with --release on a build folder that holds the stages of 1.1, is still to be made.
+Release 1.2 is the ECO of the saturation flag on the signed-off database of 1.1, made by make flag-eco from the patches in eco/ and signed off by signoff/fbrx_eco.toml (level fbrx_eco), which includes the locked limits of fbrx unchanged. rtl/, tb/ and the flow scripts of 1.1 are unchanged, so make signoff still builds and signs off 1.1. The ECO copies 78 cells (41 gates of the patched synthesis, 18 clones of gates of 1.1 at nets with no load to spare, 11 inverters, 3 read data gates and 5 registers), adds 6 repeaters and 12 diodes, removes 12 gates of 1.1, and moves no cell of 1.1. make eco-signoff runs the ECO, the sign-off command, the own checks, the clock report and the views with their comparisons. Its release run on a clean checkout of 2dee3a0 passed: SIGNOFF PASS with the release bars, every own check, the views checked and compared, the abstract equal to 1.1's, cells_moved 0. For the chip team: the outline, pins, layers, TopMetal1 straps and antenna figures are those of 1.1; the ID revision, STATUS[4], the netlist, parasitics, GDS and timing models are new.
 
 ## Release 1.1
 
@@ -103,6 +104,7 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 | `make patched` | applies the patches of release 1.2 in eco/ to copies of the RTL, bench and model in build/patched, and writes the patched cases |
 | `make eco-bench` | the twelve bench runs of release 1.2 on the patched RTL through `signoff` |
 | `make flag-eco` | the ECO of release 1.2 on the signed-off database of 1.1 (variant flag): synthesis of the patched RTL, the functional patch (eco/cones.py), placement in free sites with every 1.1 cell locked, clock leaves, scan, incremental routing, and the [frozen] table from its log |
+| `make clock-pin-compare`, `make leaf-coupling` | every clock pin of 1.1 against 1.2 (fails while any pin on an untouched leaf is slower; `make clock-pin-compare-self` shows it passing on 1.1 against itself and failing on a garbled dump), and the cause on each leaf with a slower pin |
 | `make eco-signoff` | release 1.2: the ECO, the whole sign-off run of signoff/fbrx_eco.toml, the own checks and the clock report on the ECO's database, and the views in build/views-flag with their check, their comparison against flat timing and the abstract against 1.1's (`make abstract-compare`); takes `SIGNOFF_RECORD` and `SIGNOFF_RELEASE` like make signoff |
 
 .ci/run installs what is missing and calls `make ci`. build/ holds every result and can be a link to a cache folder.
@@ -137,9 +139,8 @@ make views writes them into build/views (Integration notes, Hand-off views):
 
 ## Open items
 
-- Release 1.2 has not had its release run: a clean checkout of the 1.2 commit, make eco-signoff SIGNOFF_RELEASE=--release, with a build folder that holds only the stages of 1.1, which make keeps by their content stamps. The --record run that wrote the fbrx_eco rows of runs/signoff.csv ran the kit's extra DRC rules and took most of the session.
 - In release 1.2 the exact latency of one cycle from rounding to the flag is held by RTL assertions, which run in the RTL bench runs only. One mutant in the new logic survives, the lanes' pulse mask (saturated_result && run), because no port stimulus freezes a lane in the cycle after it rounds a clipped value (verification plan, Release 1.2).
-- In 1.2 the worst clock pin of 1.1 (gen_lane[0].u_lane/frozen, on a leaf the patch did not touch) reads 138.0 ps against 137.7 ps, on the flow's extraction at the typical corner. The new wires nearby are the likely cause; it was not traced further. Every other clock figure of 1.2 is within 2 ps of 1.1's.
+- Release 1.2 misses the plan's rule that no existing clock pin gets slower, and make clock-pin-compare fails. On the flow's extraction at the typical corner, 438 of the 6,498 clock pins of 1.1 on leaves that took no new register read slower, by at most 1.5 ps (gen_lane[2].u_lane round registers, 30.8 to 32.3 ps); the worst pin of the block, gen_lane[0].u_lane/frozen, reads 138.05 ps against 137.68 ps. make leaf-coupling traces the 98 leaves: 11 were rerouted by the router, 14 gained coupling to new wires of the patch, 29 to rerouted or reconnected nets of 1.1 and other clock nets, and 44 only capacitance to ground. Leaf nets carry no non-default rule (only the trunk, the H-tree and the upper tree levels do), so the ECO's router may lay wires beside them at minimum spacing and move them. Holding the clock nets while the changed nets are routed, with a spacing rule on the long new wires, was not tried.
 - The workload runs cannot clip at N = 48 with the standard prototype, so their end-of-run check of the flag compares 0 with 0; clipping is exercised by the burst, ringstall, mixed8 and resets runs.
 - Clock pin slew passes at 137.7 ps but misses release 1.1's aim of 135 ps. The two worst pins (gen_lane[0].u_lane/frozen and u_regs/u_sync_request/meta) hang on one padding sg13g2_buf_2 of the clock tree stage, 244 and 255 um away from it; the next ones (130 ps) are lane 2 registers that a gated tree's sg13g2_buf_8 reaches over 600 um.
 - The flow's estimate at global route and the extraction do not agree within 0.1 ns on the worst 200 setup endpoints: the worst slack agrees within 0.051 ns, but 89 endpoints are more than 0.1 ns apart, either way by up to 0.33 ns. The estimate reads short nets about 10% high and long nets up to a third low (runs, Global route against extraction, Release 1.1). The base layout meets setup without the ECO (+0.825 ns).
