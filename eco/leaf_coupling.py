@@ -13,6 +13,8 @@ import collections
 import hashlib
 import sys
 
+from clock_pins import read_dump
+
 RESOLUTION = 0.05  # ps, as in eco/clock_pins.py
 COUPLING = 0.05  # fF, the least gain that names a neighbour
 
@@ -80,19 +82,6 @@ def read_spef(path):
     if not total:
         sys.exit(f"leaf_coupling: {path} has no net")
     return coupling, total, network
-
-
-def read_dump(path):
-    pins = {}
-    with open(path) as file:
-        for number, line in enumerate(file, 1):
-            fields = line.split()
-            if len(fields) != 3:
-                sys.exit(f"leaf_coupling: {path}:{number}: cannot read '{line.rstrip()}'")
-            pins[fields[0]] = (float(fields[1]) * 1000.0, fields[2])
-    if not pins:
-        sys.exit(f"leaf_coupling: {path} has no pin")
-    return pins
 
 
 def spef_name(net):

@@ -230,7 +230,54 @@ The requirement is missed. The pins on the five leaves that took a new register 
 - On 44, no neighbour gained 0.05 fF and only the capacitance to ground grew: 41 of them by +0.1 ps, two by +0.2 and +0.3 ps, and one by +0.9 ps (lane 2's clknet_4_5 clk_round leaf, 1.6 fF more to ground with its wiring unchanged).
 - frozen's leaf net (clknet_delay_48723241, wiring unchanged) gained 0.23 fF to the reset net gen_lane[0].u_lane/net19518, from which lane 0's new register takes its reset: that net's new branch runs next to the leaf.
 
-Leaf nets carry no non-default rule in 1.1 (only the trunk, the H-tree and the upper levels of the gated trees do), so new and moved wires may lie at minimum spacing beside them, and the router may rip them up like any other net. Meeting the requirement would need the ECO's router to leave every clock net where it is and keep new wires clear of them, for example by holding the clock nets as special nets while the changed nets are routed and giving the long new wires a spacing rule. That was not tried in this release.
+Leaf nets carry no non-default rule in 1.1 (only the trunk, the H-tree and the upper levels of the gated trees do), so new and moved wires may lie at minimum spacing beside them, and the router may rip them up like any other net.
+
+Two attempts were made after the release run, each as a variant of the ECO stage beside release 1.2 (make flag-attempt-space, make flag-attempt-hold: eco/flag.tcl with eco/attempts/spacing.patch, and with hold.patch on top). Neither is part of release 1.2, and neither result was run through the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 as released
+     - first attempt: new wires at twice the minimum spacing
+     - second attempt: and every untouched clock net held
+   * - what changes in the ECO stage
+     -
+     - the 206 changed signal nets get a temporary non-default rule of twice the minimum spacing (0.36 um on Metal1, 0.42 um on Metal2 to Metal5) for global and detailed routing, taken off afterwards
+     - the first attempt, and every clock net that the patch does not change (2,506 nets, 53,358 shapes) stands as special wiring while the router runs, with its wire set aside and given back afterwards
+   * - router's markers by pass
+     - 421, 193, 193, 10, 0
+     - 1,165, 570, 692, 116, 15, 2, 0; one antenna repair round
+     - 3,362, 2,733, 2,785; stopped, not converging
+   * - setup, slow (ECO's extraction)
+     - +0.746 ns
+     - +0.733 ns
+     -
+   * - pins of 1.1 on untouched leaves slower
+     - 438, at most +1.5 ps
+     - 352, at most +1.4 ps (171 faster)
+     -
+   * - worst clock pin (gen_lane[0].u_lane/frozen)
+     - 138.05 ps
+     - 137.96 ps (137.68 in 1.1)
+     -
+   * - untouched leaves with a slower pin, by make leaf-coupling
+     - 98: 11 rerouted, 14 new nets of the patch, 26 changed nets of 1.1, 3 clock nets, 44 ground only
+     - 78: 21 rerouted (31 untouched leaves rerouted in all), no new net of the patch, 10 changed nets of 1.1, 2 clock nets, 45 ground only
+     -
+
+The first attempt took every new wire away from the clock leaves, but the router moved more leaves to make room for the wider spacing, and the rule is still missed by 352 pins. make flag-attempt-space rebuilt it and gave the same pin dump as the first run of it.
+
+The second attempt was to stop the router from moving clock nets. With the clock nets held, the router kept 2,700 to 2,800 markers after three passes (after the second: 2,481 Metal Spacing markers, 1,838 of them on Metal2 and 614 on Metal3, and 251 shorts), and it was stopped. make hold-check (eco/attempts/hold_check.tcl) runs the router's checker on 1.1's routed layout, once as it is and once with its clock nets held the same way:
+
+::
+
+    router's checker: 0 markers with 0 clock nets held
+    router's checker: 2127 markers with 2511 clock nets held
+
+All 2,127 are Metal Spacing markers between a held clock net and a signal net of 1.1 (1,575 on Metal2, 536 on Metal3, 16 above).
+
+The second attempt ran with the code of eco/attempts/hold_wires.tcl written inline in the stage's script; make flag-attempt-hold was not run again after the code moved into that file, which make hold-check sources. So the special wiring that stands in for a held net is not the same shape as its wire in the checker's eyes, and the router cannot clear markers that it has made itself. Holding the clock nets needs their exact wire shapes as special wiring (the kit's ends of line and the wires' own extensions), and it was not taken further. A third attempt was not made.
 
 Abstract
 --------
@@ -289,6 +336,7 @@ Not done or not checked
 
 - The plan's rule that no existing clock pin gets slower is not met: 438 pins of 1.1 on untouched leaves read up to 1.5 ps slower, and make clock-pin-compare fails (Clock pins of 1.1 in 1.2). No fix was tried.
 - The release run does not run the kit's extra DRC rules at this size; the --record run did (5,321 s, no marker), on the same database.
+- eco/attempts/hold_wires.tcl walks a wire's shapes as flow/views.tcl does, because the scripts of 1.1 stay as they are.
 - The exact latency of one cycle from rounding to the flag is held by two RTL assertions that run in the RTL bench runs. The netlist runs check only that the flag is set before the clipped value's beat reaches the port.
 - The lane's and the pilot estimator's pulse masks (saturated_result && run) survive as a mutant: no port stimulus freezes a unit in the cycle after it rounds a clipped value (verification plan, Release 1.2).
 - The workload runs cannot clip at N = 48 with the standard prototype, so their end-of-run flag check compares 0 with 0. Clipping is exercised in the burst, ringstall, mixed8 and resets runs.

@@ -1,0 +1,18 @@
+# The router's checker on the ECO result of 1.1, with its clock nets held as eco/attempts/hold_wires.tcl holds them
+# (HOLD_CHECK_HOLD=1) or as they are (0). It writes the markers to HOLD_CHECK_OUT.
+foreach name {HOLD_CHECK_DB HOLD_CHECK_HOLD HOLD_CHECK_OUT FBRX_ROOT} {
+    if {![info exists ::env($name)]} {
+        error "$name is not set"
+    }
+}
+source $::env(FBRX_ROOT)/eco/attempts/hold_wires.tcl
+read_db $::env(HOLD_CHECK_DB)
+set ::held_wires {}
+if {$::env(HOLD_CHECK_HOLD)} {
+    hold_clock_nets [ord::get_db_block] {}
+}
+drt::check_drc -output_file $::env(HOLD_CHECK_OUT)
+set file [open $::env(HOLD_CHECK_OUT)]
+set markers [regexp -all -line {^violation type:} [read $file]]
+close $file
+puts "router's checker: $markers markers with [expr {[llength $::held_wires] / 2}] clock nets held"
