@@ -277,7 +277,7 @@ The second attempt was to stop the router from moving clock nets. With the clock
 
 All 2,127 are Metal Spacing markers between a held clock net and a signal net of 1.1 (1,575 on Metal2, 536 on Metal3, 16 above).
 
-The second attempt ran with the code of eco/attempts/hold_wires.tcl written inline in the stage's script; make flag-attempt-hold was not run again after the code moved into that file, which make hold-check sources. So the special wiring that stands in for a held net is not the same shape as its wire in the checker's eyes, and the router cannot clear markers that it has made itself. Holding the clock nets needs their exact wire shapes as special wiring (the kit's ends of line and the wires' own extensions), and it was not taken further. A third attempt was not made.
+The second attempt first ran with the code of eco/attempts/hold_wires.tcl written inline in the stage's script; make flag-attempt-hold, run again with the committed files, gave the same 3,362, 2,733 and 2,785 markers in its first three passes and was stopped there too. So the special wiring that stands in for a held net is not the same shape as its wire in the checker's eyes, and the router cannot clear markers that it has made itself. Holding the clock nets needs their exact wire shapes as special wiring (the kit's ends of line and the wires' own extensions), and it was not taken further. A third attempt was not made.
 
 Abstract
 --------
