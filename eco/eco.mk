@@ -130,15 +130,16 @@ leaf-coupling: $(CLOCK_PINS_WORK)/eco.txt $(CLOCK_PINS_WORK)/$(FLAG_VARIANT).txt
 	@python3 -B eco/leaf_coupling.py $^ $(CLOCK_PINS_RESULTS)/eco/6_final.spef $(FLAG_RESULTS)/6_final.spef
 
 # Attempts at the rule that no existing clock pin gets slower: the ECO stage with eco/attempts/*.patch applied to a copy
-# of eco/flag.tcl, each in a variant of its own (flagspace, flaghold) beside release 1.2's, which they leave as it is.
-# Compare one with make clock-pin-compare FLAG_VARIANT=flagspace CLOCK_PINS_WORK=build/checks-flag/clock-pins-space.
+# of eco/flag.tcl, each in a variant of its own (flagspace, flaghold, flagtrim) beside release 1.2's, which they leave
+# as it is. Compare one with make clock-pin-compare FLAG_VARIANT=flagspace CLOCK_PINS_WORK=build/checks-flag/clock-pins-space.
 ATTEMPT_PATCHES_space = spacing
 ATTEMPT_PATCHES_hold = spacing hold
+ATTEMPT_PATCHES_trim = spacing hold trim
 ATTEMPT_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/fbrx
 
-.PHONY: flag-attempt-space flag-attempt-hold hold-check
+.PHONY: flag-attempt-space flag-attempt-hold flag-attempt-trim hold-check
 
-flag-attempt-space flag-attempt-hold: flag-attempt-%: flag-eco
+flag-attempt-space flag-attempt-hold flag-attempt-trim: flag-attempt-%: flag-eco
 	@$(STAGE) $(PATCHED_STAMPS)/attempt-$*.sum $(PATCHED_STAMPS)/eco.sum $(FLAG_INPUTS) \
 	    $(ATTEMPT_PATCHES_$*:%=eco/attempts/%.patch) eco/attempts/hold_wires.tcl -- \
 	    sh -c 'mkdir -p $(FLAG_WORK)/attempt-$* $(ATTEMPT_OBJECTS)/flag$* && cp eco/flag.tcl $(FLAG_WORK)/attempt-$*/flag.tcl && \
@@ -153,7 +154,7 @@ HOLD_CHECK = FBRX_ROOT=$(CURDIR) HOLD_CHECK_DB=$(ECO_RESULTS)/6_final.odb timeou
 
 hold-check:
 	@mkdir -p $(FLAG_WORK)/hold-check
-	@for hold in 0 1; do \
+	@for hold in 0 1 2; do \
 	    HOLD_CHECK_HOLD=$$hold HOLD_CHECK_OUT=$(FLAG_WORK)/hold-check/markers_$$hold.rpt $(HOLD_CHECK) \
 	        > $(FLAG_WORK)/hold-check/check_$$hold.log 2>&1 || { tail -5 $(FLAG_WORK)/hold-check/check_$$hold.log; exit 1; }; \
 	    grep "router's checker" $(FLAG_WORK)/hold-check/check_$$hold.log; \

@@ -232,7 +232,7 @@ The requirement is missed. The pins on the five leaves that took a new register 
 
 Leaf nets carry no non-default rule in 1.1 (only the trunk, the H-tree and the upper levels of the gated trees do), so new and moved wires may lie at minimum spacing beside them, and the router may rip them up like any other net.
 
-Two attempts were made after the release run, each as a variant of the ECO stage beside release 1.2 (make flag-attempt-space, make flag-attempt-hold: eco/flag.tcl with eco/attempts/spacing.patch, and with hold.patch on top). Neither is part of release 1.2, and neither result was run through the sign-off command.
+Three attempts were made after the release run, each as a variant of the ECO stage beside release 1.2 (make flag-attempt-space, make flag-attempt-hold, make flag-attempt-trim: eco/flag.tcl with eco/attempts/spacing.patch, with hold.patch on top, and with trim.patch on top of both). None is part of release 1.2, and no result was run through the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -241,29 +241,36 @@ Two attempts were made after the release run, each as a variant of the ECO stage
      - 1.2 as released
      - first attempt: new wires at twice the minimum spacing
      - second attempt: and every untouched clock net held
+     - third attempt: held with the router's extension taken off
    * - what changes in the ECO stage
      -
      - the 206 changed signal nets get a temporary non-default rule of twice the minimum spacing (0.36 um on Metal1, 0.42 um on Metal2 to Metal5) for global and detailed routing, taken off afterwards
      - the first attempt, and every clock net that the patch does not change (2,506 nets, 53,358 shapes) stands as special wiring while the router runs, with its wire set aside and given back afterwards
+     - the second attempt, with each held rectangle shortened at both ends by half its width
    * - router's markers by pass
      - 421, 193, 193, 10, 0
      - 1,165, 570, 692, 116, 15, 2, 0; one antenna repair round
      - 3,362, 2,733, 2,785; stopped, not converging
+     - 1,264, 615, 663, 214, 67, 32, 31, 31, 20, 20, 20 (20 shorts on Metal2); stopped in the twelfth pass
    * - setup, slow (ECO's extraction)
      - +0.746 ns
      - +0.733 ns
+     -
      -
    * - pins of 1.1 on untouched leaves slower
      - 438, at most +1.5 ps
      - 352, at most +1.4 ps (171 faster)
      -
+     -
    * - worst clock pin (gen_lane[0].u_lane/frozen)
      - 138.05 ps
      - 137.96 ps (137.68 in 1.1)
      -
+     -
    * - untouched leaves with a slower pin, by make leaf-coupling
      - 98: 11 rerouted, 14 new nets of the patch, 26 changed nets of 1.1, 3 clock nets, 44 ground only
      - 78: 21 rerouted (31 untouched leaves rerouted in all), no new net of the patch, 10 changed nets of 1.1, 2 clock nets, 45 ground only
+     -
      -
 
 The first attempt took every new wire away from the clock leaves, but the router moved more leaves to make room for the wider spacing, and the rule is still missed by 352 pins. make flag-attempt-space rebuilt it and gave the same pin dump as the first run of it.
@@ -277,7 +284,18 @@ The second attempt was to stop the router from moving clock nets. With the clock
 
 All 2,127 are Metal Spacing markers between a held clock net and a signal net of 1.1 (1,575 on Metal2, 536 on Metal3, 16 above).
 
-The second attempt first ran with the code of eco/attempts/hold_wires.tcl written inline in the stage's script; make flag-attempt-hold, run again with the committed files, gave the same 3,362, 2,733 and 2,785 markers in its first three passes and was stopped there too. So the special wiring that stands in for a held net is not the same shape as its wire in the checker's eyes, and the router cannot clear markers that it has made itself. Holding the clock nets needs their exact wire shapes as special wiring (the kit's ends of line and the wires' own extensions), and it was not taken further. A third attempt was not made.
+The second attempt first ran with the code of eco/attempts/hold_wires.tcl written inline in the stage's script; make flag-attempt-hold, run again with the committed files, gave the same 3,362, 2,733 and 2,785 markers in its first three passes and was stopped there too. So the special wiring that stands in for a held net is not the same shape as its wire in the checker's eyes, and the router cannot clear markers that it has made itself. On one of those markers, a Metal3 wire of a clk_store leaf of the pilot estimator ends 0.10 um, half its width, further than its wire in the database: the router reads a special rectangle as a path and extends it at both ends.
+
+The third attempt therefore shortens each held rectangle by half its width at both ends along its length (trim 1 in eco/attempts/hold_wires.tcl). With that, make hold-check gives:
+
+::
+
+    router's checker: 5 markers with 2511 clock nets held
+
+The router then went from 1,264 markers to 20 in nine passes, and stayed at 20 shorts on Metal2 in the last three of them. It was stopped in its twelfth pass, since that is no result to extract, and the shorts were not traced. So no clock pin figure comes from the third attempt.
+
+The rule stays missed after three attempts. The best figure is the first attempt's, 352 slower pins, which did not go through sign-off. Release 1.2 stays as released, with 438.
+
 
 Abstract
 --------
@@ -334,7 +352,7 @@ Every other check of the sign-off command passed as in the --record run, and the
 Not done or not checked
 -----------------------
 
-- The plan's rule that no existing clock pin gets slower is not met: 438 pins of 1.1 on untouched leaves read up to 1.5 ps slower, and make clock-pin-compare fails (Clock pins of 1.1 in 1.2). No fix was tried.
+- The plan's rule that no existing clock pin gets slower is not met: 438 pins of 1.1 on untouched leaves read up to 1.5 ps slower, and make clock-pin-compare fails (Clock pins of 1.1 in 1.2). Three attempts, none signed off, did not meet it; the third stopped at 20 router shorts that were not traced.
 - The release run does not run the kit's extra DRC rules at this size; the --record run did (5,321 s, no marker), on the same database.
 - eco/attempts/hold_wires.tcl walks a wire's shapes as flow/views.tcl does, because the scripts of 1.1 stay as they are.
 - The exact latency of one cycle from rounding to the flag is held by two RTL assertions that run in the RTL bench runs. The netlist runs check only that the flag is set before the clipped value's beat reaches the port.

@@ -30,7 +30,10 @@ proc wire_shapes {wire} {
 }
 
 # holds every routed clock net of the block that is not a key of the dict changed
-proc hold_clock_nets {block changed} {
+# The router reads a special wire's rectangle as a path and extends it by half its width at both ends. With trim 1 (the
+# third attempt), each rectangle is shortened by that much along its length, so that the router sees the wire's own
+# outline; with 0 (the second attempt), it is taken as it is.
+proc hold_clock_nets {block changed {trim 0}} {
     set ::held_wires {}
     set count 0
     foreach net [$block getNets] {
@@ -43,6 +46,15 @@ proc hold_clock_nets {block changed} {
         foreach shape $shapes {
             if {[lindex $shape 0] eq "rect"} {
                 lassign $shape - layer x1 y1 x2 y2
+                if {$trim && $x2 - $x1 > $y2 - $y1} {
+                    set half [expr {($y2 - $y1) / 2}]
+                    set x1 [expr {$x1 + $half}]
+                    set x2 [expr {$x2 - $half}]
+                } elseif {$trim && $y2 - $y1 > $x2 - $x1} {
+                    set half [expr {($x2 - $x1) / 2}]
+                    set y1 [expr {$y1 + $half}]
+                    set y2 [expr {$y2 - $half}]
+                }
                 odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
             } else {
                 lassign $shape - via x y

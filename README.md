@@ -104,7 +104,7 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 | `make patched` | applies the patches of release 1.2 in eco/ to copies of the RTL, bench and model in build/patched, and writes the patched cases |
 | `make eco-bench` | the twelve bench runs of release 1.2 on the patched RTL through `signoff` |
 | `make flag-eco` | the ECO of release 1.2 on the signed-off database of 1.1 (variant flag): synthesis of the patched RTL, the functional patch (eco/cones.py), placement in free sites with every 1.1 cell locked, clock leaves, scan, incremental routing, and the [frozen] table from its log |
-| `make flag-attempt-space`, `make flag-attempt-hold`, `make hold-check` | the two attempts at that rule, as ECO variants flagspace and flaghold beside release 1.2, and the router's checker on 1.1 with its clock nets held |
+| `make flag-attempt-space`, `make flag-attempt-hold`, `make flag-attempt-trim`, `make hold-check` | the three attempts at that rule, as ECO variants flagspace, flaghold and flagtrim beside release 1.2, and the router's checker on 1.1 with its clock nets as they are, held, and held with trimmed rectangles |
 | `make clock-pin-compare`, `make leaf-coupling` | every clock pin of 1.1 against 1.2 (fails while any pin on an untouched leaf is slower; `make clock-pin-compare-self` shows it passing on 1.1 against itself and failing on a garbled dump), and the cause on each leaf with a slower pin |
 | `make eco-signoff` | release 1.2: the ECO, the whole sign-off run of signoff/fbrx_eco.toml, the own checks and the clock report on the ECO's database, and the views in build/views-flag with their check, their comparison against flat timing and the abstract against 1.1's (`make abstract-compare`); takes `SIGNOFF_RECORD` and `SIGNOFF_RELEASE` like make signoff |
 
@@ -141,7 +141,7 @@ make views writes them into build/views (Integration notes, Hand-off views):
 ## Open items
 
 - In release 1.2 the exact latency of one cycle from rounding to the flag is held by RTL assertions, which run in the RTL bench runs only. One mutant in the new logic survives, the lanes' pulse mask (saturated_result && run), because no port stimulus freezes a lane in the cycle after it rounds a clipped value (verification plan, Release 1.2).
-- Release 1.2 misses the plan's rule that no existing clock pin gets slower, and make clock-pin-compare fails. On the flow's extraction at the typical corner, 438 of the 6,498 clock pins of 1.1 on leaves that took no new register read slower, by at most 1.5 ps (gen_lane[2].u_lane round registers, 30.8 to 32.3 ps); the worst pin of the block, gen_lane[0].u_lane/frozen, reads 138.05 ps against 137.68 ps. make leaf-coupling traces the 98 leaves: 11 were rerouted by the router, 14 gained coupling to new wires of the patch, 29 to rerouted or reconnected nets of 1.1 and other clock nets, and 44 only capacitance to ground. Leaf nets carry no non-default rule (only the trunk, the H-tree and the upper tree levels do), so the ECO's router may lay wires beside them at minimum spacing and move them. Two attempts after the release, in ECO variants beside 1.2 (make flag-attempt-space, make flag-attempt-hold), did not meet it: routing the changed nets at twice the minimum spacing left 352 pins slower (at most +1.4 ps, the worst pin at 137.96 ps, setup +0.733 ns), since the router moved more leaves instead; holding every untouched clock net as special wiring did not converge (2,785 markers after three passes), because the held copy alone gives 2,127 spacing markers on 1.1's legal layout (make hold-check). A third attempt was not made (runs, Release 1.2: saturation flag ECO, Clock pins of 1.1 in 1.2).
+- Release 1.2 misses the plan's rule that no existing clock pin gets slower, and make clock-pin-compare fails. On the flow's extraction at the typical corner, 438 of the 6,498 clock pins of 1.1 on leaves that took no new register read slower, by at most 1.5 ps (gen_lane[2].u_lane round registers, 30.8 to 32.3 ps); the worst pin of the block, gen_lane[0].u_lane/frozen, reads 138.05 ps against 137.68 ps. make leaf-coupling traces the 98 leaves: 11 were rerouted by the router, 14 gained coupling to new wires of the patch, 29 to rerouted or reconnected nets of 1.1 and other clock nets, and 44 only capacitance to ground. Leaf nets carry no non-default rule (only the trunk, the H-tree and the upper tree levels do), so the ECO's router may lay wires beside them at minimum spacing and move them. Three attempts after the release, in ECO variants beside 1.2 (make flag-attempt-space, flag-attempt-hold, flag-attempt-trim), did not meet it. Routing the changed nets at twice the minimum spacing left 352 pins slower (at most +1.4 ps, the worst pin at 137.96 ps, setup +0.733 ns), since the router moved more leaves instead. Holding every untouched clock net as special wiring did not converge (2,785 markers after three passes): the held copy alone gives 2,127 spacing markers on 1.1's legal layout, because the router extends a special rectangle by half its width (make hold-check). With the rectangles shortened by that much, the held copy gives 5 markers, but the router stalled at 20 shorts on Metal2 and was stopped. The best figure, 352, was not signed off; release 1.2 has 438 (runs, Release 1.2: saturation flag ECO, Clock pins of 1.1 in 1.2).
 - The workload runs cannot clip at N = 48 with the standard prototype, so their end-of-run check of the flag compares 0 with 0; clipping is exercised by the burst, ringstall, mixed8 and resets runs.
 - Clock pin slew passes at 137.7 ps but misses release 1.1's aim of 135 ps. The two worst pins (gen_lane[0].u_lane/frozen and u_regs/u_sync_request/meta) hang on one padding sg13g2_buf_2 of the clock tree stage, 244 and 255 um away from it; the next ones (130 ps) are lane 2 registers that a gated tree's sg13g2_buf_8 reaches over 600 um.
 - The flow's estimate at global route and the extraction do not agree within 0.1 ns on the worst 200 setup endpoints: the worst slack agrees within 0.051 ns, but 89 endpoints are more than 0.1 ns apart, either way by up to 0.33 ns. The estimate reads short nets about 10% high and long nets up to a third low (runs, Global route against extraction, Release 1.1). The base layout meets setup without the ECO (+0.825 ns).
