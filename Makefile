@@ -1,8 +1,11 @@
 # fbrx: RTL, model, bench, flow and sign-off
 
-SIGNOFF_CONFIG = signoff/fbrx.toml
+# the level that make builds: fbrx (releases 1.0 to 1.2) or fbrx4 (release 2.0)
+LEVEL ?= fbrx
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_JOBS ?= 8
 
+include fbrx4/fbrx4.mk
 include model/model.mk
 include flow/flow.mk
 include flow/views.mk
@@ -23,8 +26,30 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS)
 
-# what CI runs on every landing
-ci: model-check function eco-bench ci-flow early check-utilization check-scan
+# what CI runs on every landing: each level's function checks and its flow through placement with the early sign-off run,
+# the two levels side by side, each with its log in build/ci
+CI_LOGS = build/ci
+CI_fbrx = model-check function eco-bench ci-flow early check-utilization check-scan
+CI_fbrx4 = model-check4 function4 ci-flow early check-utilization check-scan
+
+.PHONY: ci-level
+
+ci: fbrx4-sources
+	@mkdir -p $(CI_LOGS)
+	@for level in fbrx fbrx4; do \
+	    { $(MAKE) --no-print-directory ci-level LEVEL=$$level > $(CI_LOGS)/$$level.log 2>&1; \
+	      echo $$? > $(CI_LOGS)/$$level.status; } & \
+	done; \
+	wait; \
+	status=0; \
+	for level in fbrx fbrx4; do \
+	    cat $(CI_LOGS)/$$level.log; \
+	    test "$$(cat $(CI_LOGS)/$$level.status)" = 0 || { echo "ci: $$level failed"; status=1; }; \
+	done; \
+	exit $$status
+
+ci-level:
+	@$(MAKE) --no-print-directory $(CI_$(LEVEL))
 
 # the one level from a clean checkout to GDS, the scripted ECO, the whole sign-off of its result, the project's own
 # checks, the clock report and the hand-off views with their comparison against flat timing

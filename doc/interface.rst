@@ -1,7 +1,7 @@
 Interface
 =========
 
-fbrx demodulates the samples of 8 x LANES slot-aligned streams (24 with the three lanes built). It takes one complex sample per beat on the sample port, keeps a 240-sample history ring for each stream, and at every symbol start windows, folds and transforms the newest samples of each enabled stream. Each symbol of each stream gives N subcarrier results on the result port, two per beat. At the end of a burst a trailer beat for each stream carries the frequency offset and timing estimates. Configuration and coefficient loading go over a daisy-chained ring that runs on its own clock. The signal model is that of "Frequency Recovery and Receiver Design Issues in FBMC Wireless Systems", Section 2.2.
+fbrx demodulates the samples of 8 x LANES slot-aligned streams. Releases 1.0 to 1.2 are built with three lanes and 24 streams, and release 2.0 (level fbrx4) with four lanes and 32 streams. Release 2.0 has the function of release 1.2, and only the stream count and the ID differ. The block takes one complex sample per beat on the sample port, keeps a 240-sample history ring for each stream, and at every symbol start windows, folds and transforms the newest samples of each enabled stream. Each symbol of each stream gives N subcarrier results on the result port, two per beat. At the end of a burst a trailer beat for each stream carries the frequency offset and timing estimates. Configuration and coefficient loading go over a daisy-chained ring that runs on its own clock. The signal model is that of "Frequency Recovery and Receiver Design Issues in FBMC Wireless Systems", Section 2.2.
 
 This document gives everything that can be seen at the ports and registers. Every result is bit-exact to the reference model in model/.
 
@@ -106,7 +106,37 @@ Both AXI4-Stream ports follow the AMBA AXI4-Stream protocol. m_axis_tvalid never
 Streams and bandwidths
 ----------------------
 
-Stream s is held by lane s / 8 at slot s mod 8, and its samples are stored in that lane's bank. Streams 8 x LANES and above do not exist. Each stream has a bandwidth code, which sets its subcarrier count N and its samples per symbol M = 9N/8.
+Stream s is held by lane s / 8 at slot s mod 8, and its samples are stored in that lane's bank. Streams 8 x LANES and above do not exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - LANES
+     - streams
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - ID
+   * - 1.0 to 1.2
+     - 3
+     - 0 .. 23
+     - 0 .. 7
+     - 8 .. 15
+     - 16 .. 23
+     -
+     - 0x46420301 (1.0, 1.1), 0x46420302 (1.2)
+   * - 2.0
+     - 4
+     - 0 .. 31
+     - 0 .. 7
+     - 8 .. 15
+     - 16 .. 23
+     - 24 .. 31
+     - 0x46420402
+
+Each stream has a bandwidth code, which sets its subcarrier count N and its samples per symbol M = 9N/8.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +201,7 @@ A beat with TUSER[5] set is a symbol start. It is the first sample of a new symb
 
 A symbol start takes effect only when the processing of the previous symbol, trailer included, is complete and every sample accepted before it has been written to its bank. A new symbol therefore never overlaps the previous one, even after a long stall on the result port. Because s_axis_tready cannot depend on the beat offered, the intake lowers it once the current period has received as many beats as its enabled streams need (the sum of their M) while the previous symbol is still being processed. An early start beat can still be taken into the two-entry input buffer, where it waits, and s_axis_tready stays low while it waits.
 
-The intake takes at most one beat every four cycles, which is over eight times the sample rate of 24 streams at N = 48. A start beat spends about 33 more cycles on the framing check before the first pass begins.
+The intake takes at most one beat every four cycles, which is over eight times the sample rate of 24 streams at N = 48 and over six times that of 32 streams. A start beat spends about 33 more cycles on the framing check before the first pass begins. The check takes one cycle for each stream, so at four lanes it takes about 41.
 
 While the window of a stream has not yet been folded, at most 240 - 4M samples of that stream may arrive after the symbol start, since the next one would overwrite the oldest unread sample. A beat of that stream is then held until the fold is done. Once the fold is done a stream has no limit, and later samples may overwrite old ones, because only the newest 4M samples are read at the next start.
 
@@ -233,7 +263,7 @@ Shifts are arithmetic. A[i] is atan(2^-i) in units of 2 pi / 65536, rounded to t
 Processing order
 ----------------
 
-Group g holds slot g of every lane, so streams g, 8 + g, 16 + g and 24 + g. The groups are processed in order 0 to 7. A group is processed once for each bandwidth code among its enabled streams, largest N first, and in each such pass only the lanes whose stream has that code take part. The other lanes hold.
+Group g holds slot g of every lane, so streams g, 8 + g and 16 + g, and 24 + g at four lanes. The groups are processed in order 0 to 7. A group is processed once for each bandwidth code among its enabled streams, largest N first, and in each such pass only the lanes whose stream has that code take part. The other lanes hold.
 
 Result beats
 ------------
@@ -294,6 +324,8 @@ Throughput
 ----------
 
 One pass with subcarrier count N takes 4M fold reads, N/2 fold writes and N x (N + 1) transform cycles, plus about 20 cycles of pipeline fill. With every stream at N = 48 one symbol takes about 20,900 cycles from the accepted symbol start to its last result beat, against the 24,000 allowed and the 42,900 cycles of a symbol period. The trailer adds about 40 cycles for each stream at the end of a burst.
+
+The lanes run in lockstep, so four lanes take the same passes as three and a symbol takes only the eight cycles of the longer framing check more. The tightest case at four lanes is the worst legal mix of 16 carriers, 15 at N = 48 and one at N = 32, whose two streams share group 7 with an N = 48 carrier. It takes about 22,100 cycles, and about 23,800 in the last symbol of a burst, with the trailers of 32 streams.
 
 Result port stall
 -----------------
@@ -362,7 +394,7 @@ Word addresses. Registers are in the core domain unless noted. Staged registers 
    * - 0x0000
      - ID
      - RO
-     - [31:16] 0x4642, [15:8] LANES, [7:0] revision: 0x01 in releases 1.0 and 1.1, 0x02 in release 1.2
+     - [31:16] 0x4642, [15:8] LANES, [7:0] revision: 0x01 in releases 1.0 and 1.1, 0x02 in releases 1.2 and 2.0
    * - 0x0001
      - STATUS
      - RO, W1C
@@ -390,7 +422,7 @@ Word addresses. Registers are in the core domain unless noted. Staged registers 
    * - 0x0008 .. 0x000B
      - BANDWIDTH0 .. 3
      - RW, staged
-     - bandwidth code of stream 8j + i in bits [4i+2:4i] of BANDWIDTHj
+     - bandwidth code of stream 8j + i in bits [4i+2:4i] of BANDWIDTHj, so BANDWIDTHj configures the streams of lane j; BANDWIDTH3 configures streams that exist at four lanes only
    * - 0x0010
      - MEM_READ_DATA
      - RO

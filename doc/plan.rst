@@ -208,3 +208,61 @@ The ECO is one stage (make flag-eco, eco/flag.tcl) on the ECO result of 1.1:
 - Only nets whose pins changed are routed again, by incremental global routing and detailed routing, with antenna repair and fill where the new cells left room. The detailed router also moves neighbours to clear its markers: in 1.2, 81 nets of 1.1, 18 clock leaves among them. Leaf nets have no non-default rule, so new wires may run beside them at minimum spacing; that is why 1.2 misses the rule that no existing clock pin gets slower (runs, Release 1.2: saturation flag ECO, Clock pins of 1.1 in 1.2).
 
 The patch of release 1.2 is counted in runs (Release 1.2: saturation flag ECO), and the goal on cells_added in signoff/fbrx_eco.frozen.toml is 1.5 times that count. The sign-off configuration signoff/fbrx_eco.toml (level fbrx_eco) includes the locked limits of fbrx unchanged and adds the [frozen] table that eco/frozen.py writes from the ECO's log: start at 1.1's database, ports, pins, pin order, outline, placement and clock tree kept, with every removed gate and fill cell and every added register named.
+
+Release 2.0: fbrx4
+------------------
+
+fbrx4 is the four-lane configuration of the same design, a second block of this repository for the chip's second sector, which needs all 16 carriers of up to 150 kHz with two branches each. It demodulates 32 streams with four lanes and seven SRAMs (four banks, the tap, coefficient and pilot memories). Its function is that of release 1.2 with LANES = 4, and only the stream count and the ID (0x46420402) differ. The ports, formats, register map and latencies are those of fbrx. Stream s is held by lane s / 8 at slot s mod 8, and group g is slot g of the four lanes.
+
+The sources are made by make (make fbrx4-sources), not kept as copies: release 1.2's patched RTL, bench and model, with the patches in fbrx4/ applied. fbrx4/rtl.patch sets the lane count, and fbrx4/assertions.patch adds simulation assertions. The module is still named fbrx. Releases 1.0 to 1.2 are built from rtl/, tb/ and eco/ as before, and every target of make builds fbrx4 when LEVEL=fbrx4 is given, in build/flow4, build/checks4 and build/views4.
+
+Cycle budget at 32 streams
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes run in lockstep and each carries eight streams, so a symbol at N = 48 takes the same eight passes as with three lanes, about 20,900 cycles. The worst legal mix at 16 carriers has 15 carriers at N = 48 and one at N = 32, whose pair shares group 7 with two streams at N = 48. It adds one N = 32 pass, and the last symbol of a burst carries the trailer of 32 streams, about 48 cycles each, so it takes about 23,700 of the 24,000 cycles allowed. This is the tightest budget of the block. With four streams in a group, more than two groups can mix bandwidths (for example 11, 2, 2 and 1 carriers at N = 48, 32, 16 and 8). Such mixes need fewer cycles (about 19,000), and the ring slack bound above still holds for them.
+
+Memories at 32 streams
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank holds the eight rings and the folded block of its lane, so its map is that of fbrx (984 of 1,024 words). The pilot memory holds 32 words for each stream and is full at 32 streams. The tap memory (468 of 512 words) and the coefficient memory (240 of 256 words) do not depend on the stream count. The post-reset clear takes 1,024 cycles, as before.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived from fbrx4's first synthesis by the method above (fbrx4/outline.tcl, runs, fbrx4: first synthesis and outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - macros, 4 x 784.48 x 336.46 + 416.64 x (336.46 + 191.34 + 118.78) um
+     - 1,325,176 um2
+   * - standard cells at synthesis
+     - 926,433 um2
+   * - core area, (1,325,176 + 926,433) / 0.53
+     - 4,248,319 um2
+   * - core, 269 rows
+     - 4,182.72 x 1,016.82 um
+   * - die
+     - 4,218.24 x 1,054.62 um (4.000 : 1)
+
+The die is four times longer than high with 1.x's margins, so the core is 4.114 : 1, and the starting utilization is 52.94% of the core. The floorplan follows the data flow of fbrx with one more lane and bank:
+
+::
+
+    +----------------+------------------------------------------------------------------+
+    | pilot memory   |  intake         | taps | coefficients |                          |
+    |                |  lane 0    lane 1    broadcast registers    lane 2    lane 3      |
+    | ring, regs,    |                                                                  |  east: clk,
+    | seq, pilot,    | bank 0         | bank 1         | bank 2         | bank 3         |  rst_n, scan
+    | out            |                |                |                |                |
+    +----------------+------------------------------------------------------------------+
+    west: ring   south: m_axis pins under the output unit      north: s_axis pins
+
+- The four banks sit in a row on the south edge against the east end, mirrored with their pins facing north, 824.48 um apart, and each lane is placed above its bank.
+- The tap and coefficient memories sit on the north edge between lanes 1 and 2, so the broadcast starts at the center and each half of the array (lanes 0 and 1, lanes 2 and 3) has its own broadcast register.
+- The control region at the west end is 924 um wide, against 1,326 um in fbrx, with the pilot memory in its north-west corner.
+- The stall reaches lane 3 from the sequencer through the mid-array register, and lane 3's saturation pulse, registered at its source, runs about 3.5 mm back to the register block, both in the band above the banks.
+
+The macro, pin, grid and clock scripts of fbrx find the SRAMs, ports and registers by query and place them relative to the core and to each other, so fbrx4 uses them unchanged. Only the outline script carries figures of its own level. The pins keep the edges, names and order of fbrx: the samples on the north edge between the pilot memory and the tap memory, the results under the control region on the south edge, the ring on the west edge and the clock and test ports on the east edge above the banks.

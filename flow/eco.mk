@@ -1,5 +1,5 @@
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fbrx/eco
-ECO_INPUTS = $(STAMPS)/final.sum flow/eco.tcl flow/eco_extract.tcl flow/eco_parasitics.tcl flow/config.mk $(SDC_FILES)
+ECO_INPUTS = $(STAMPS)/final.sum flow/eco.tcl flow/eco_extract.tcl flow/eco_parasitics.tcl $(FLOW_SETTINGS) $(SDC_FILES)
 ECO_FLOW = $(ORFS) FLOW_VARIANT=eco
 
 .PHONY: eco

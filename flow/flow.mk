@@ -1,10 +1,15 @@
 FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SETTINGS ?= $(FLOW_CONFIG)
+FLOW_DESIGN ?= design.json
+FLOW_OUTLINE ?= flow/outline.tcl
+FLOW_CLOCK_TREE ?= flow/clock_tree.tcl
 # The signed-off layout was built with 8 threads, and the count is pinned so that a rebuild repeats it.
 NUM_CORES ?= 8
-FBRX_RTL_FILES ?= $(shell jq -r '.files[]' design.json)
+FBRX_RTL_FILES ?= $(shell jq -r '.files[]' $(FLOW_DESIGN))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(NUM_CORES) FBRX_RTL_FILES="$(FBRX_RTL_FILES)"
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fbrx/base
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/fbrx/base
@@ -13,14 +18,14 @@ STAGE = flow/stage.sh
 SDC_FILES = constraints/fbrx_func.sdc constraints/fbrx_shift.sdc constraints/fbrx_crossings.sdc
 CHECK_FLOORPLAN = openroad -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
-SYNTH_INPUTS = $(FBRX_RTL_FILES) flow/config.mk flow/canonicalize.tcl
-FLOORPLAN_INPUTS = $(STAMPS)/synth.sum flow/config.mk $(SDC_FILES) flow/outline.tcl flow/tracks.tcl \
+SYNTH_INPUTS = $(FBRX_RTL_FILES) $(FLOW_SETTINGS) flow/canonicalize.tcl
+FLOORPLAN_INPUTS = $(STAMPS)/synth.sum $(FLOW_SETTINGS) $(SDC_FILES) $(FLOW_OUTLINE) flow/tracks.tcl \
                    flow/fastroute.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sum flow/config.mk $(SDC_FILES) flow/pins_free.tcl flow/pins.tcl flow/after_global_place.tcl \
+PLACE_INPUTS = $(STAMPS)/floorplan.sum $(FLOW_SETTINGS) $(SDC_FILES) flow/pins_free.tcl flow/pins.tcl flow/after_global_place.tcl \
                flow/reset_place.tcl flow/scan_stitch.tcl flow/pin_buffers.tcl flow/supplies.tcl
-CTS_INPUTS = $(STAMPS)/place.sum flow/config.mk $(SDC_FILES) flow/clock_tree.tcl flow/cts.tcl flow/clock_targets.tcl flow/clock_arrival.tcl
-ROUTE_INPUTS = $(STAMPS)/cts.sum flow/config.mk flow/route_layers.tcl flow/route_ready.tcl flow/rc.tcl flow/supplies.tcl
-FINAL_INPUTS = $(STAMPS)/route.sum flow/config.mk
+CTS_INPUTS = $(STAMPS)/place.sum $(FLOW_SETTINGS) $(SDC_FILES) $(FLOW_CLOCK_TREE) flow/cts.tcl flow/clock_targets.tcl flow/clock_arrival.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sum $(FLOW_SETTINGS) flow/route_layers.tcl flow/route_ready.tcl flow/rc.tcl flow/supplies.tcl
+FINAL_INPUTS = $(STAMPS)/route.sum $(FLOW_SETTINGS)
 
 .PHONY: synth floorplan place cts route final layout flow-report stage-report check-floorplan check-floorplan-fails ci-flow
 
@@ -70,7 +75,7 @@ stage-report:
 	    RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_$(REPORT_MODE)
 
 check-floorplan: place
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SETTINGS=flow/config.mk $(CHECK_FLOORPLAN)
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SETTINGS="$(FLOW_SETTINGS)" $(CHECK_FLOORPLAN)
 
 # The bad case must fail on its wrong pin side, not on anything else.
 check-floorplan-fails: place

@@ -295,3 +295,21 @@ Every run that decided something has a record in this folder. Slack is at the sl
      -
      -
      - Release 1.2: saturation flag ECO
+   * - fbrx4 first synthesis (make synth LEVEL=fbrx4)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 926,433
+     - fbrx4: first synthesis and outline
+   * - fbrx4 place-1 (make place LEVEL=fbrx4)
+     - placement
+     - +0.685
+     - 0
+     - -0.270
+     -
+     -
+     - 1,003,573
+     - fbrx4: first placement

@@ -39,21 +39,29 @@ proc microns {block value} {
 }
 
 foreach name {CHECK_DB CHECK_SETTINGS} {
-    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    if {![info exists ::env($name)] || ![llength $::env($name)]} {
         puts "FAIL: $name must name an existing file"
         exit 1
     }
-}
-
-# flow settings
-set settings {}
-set file [open $::env(CHECK_SETTINGS)]
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-        dict set settings $key [string map [list {$(FBRX_FLOW)} [file normalize [file dirname [info script]]/../flow]] $value]
+    foreach path $::env($name) {
+        if {![file exists $path]} {
+            puts "FAIL: $name must name an existing file"
+            exit 1
+        }
     }
 }
-close $file
+
+# flow settings, a later file overriding an earlier one
+set settings {}
+foreach path $::env(CHECK_SETTINGS) {
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+            dict set settings $key [string map [list {$(FBRX_FLOW)} [file normalize [file dirname [info script]]/../flow]] $value]
+        }
+    }
+    close $file
+}
 foreach key {MIN_ROUTING_LAYER MAX_ROUTING_LAYER PDN_TCL FBRX_MACRO_HALO FBRX_PINS_NORTH FBRX_PINS_SOUTH FBRX_PINS_WEST FBRX_PINS_EAST} {
     if {![dict exists $settings $key]} {
         fail "the settings lack $key"

@@ -1,4 +1,4 @@
-CHECKS_WORK = build/checks
+CHECKS_WORK ?= build/checks
 CHECKS_CASES = tests/cases/checks
 CHECKS_OPENROAD = timeout 1800 openroad -no_splash -threads 4 -exit
 
@@ -19,7 +19,7 @@ CHECKS_NETLIST ?= $$(case "$(CHECKS_LAYOUT)" in *6_final.odb) ls $$(dirname $(CH
 endif
 CHECKS_FLOORPLAN_DB ?= $(FLOW_RESULTS)/2_1_floorplan.odb
 CHECKS_SYNTH_DB ?= $(FLOW_RESULTS)/1_synth.odb
-FLOW_SETTING = $$($(MAKE) -s --no-print-directory -f flow/config.mk --eval 'setting: ; @echo $$($(1))' setting)
+FLOW_SETTING = $$($(MAKE) -s --no-print-directory -f $(FLOW_CONFIG) --eval 'setting: ; @echo $$($(1))' setting)
 
 SCAN_SHIFT = python3 -B scripts/scan_shift.py
 RESET_XCHECK = python3 -B scripts/reset_xcheck.py

@@ -1,7 +1,8 @@
 source [file dirname [info script]]/clock_arrivals.tcl
 source [file dirname [info script]]/clock_activity.tcl
 
-set limit 16.0
+# 16 mW is the goal of release 1.1, 21 mW that of the four-lane level
+set limit [expr {[setting CHECK_CLOCK_POWER_LIMIT] eq "" ? 16.0 : [setting CHECK_CLOCK_POWER_LIMIT]}]
 
 # The figure is defined on extracted parasitics, so a database without its SPEF is refused.
 if {[setting CHECK_SPEF] eq ""} {

@@ -36,22 +36,24 @@ def run(command, log, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default="build/checks/gate_duty")
+    parser.add_argument("--design", default=os.environ.get("CHECK_DESIGN", "design.json"))
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / args.design).read_text())
         rtl = [ROOT / name for name in design["files"]]
         bench = [ROOT / name for name in design["bench"]["files"]]
+        cases = ROOT / design["bench"]["data"][0]
         macros = design["macros"]
         period = design["clocks"][0]["period_ns"]
     except (OSError, KeyError, IndexError, ValueError) as error:
-        stop(f"design.json: {error}")
+        stop(f"{args.design}: {error}")
 
     models = [SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v", *(SRAM_MODELS / f"{macro}.v" for macro in macros)]
     own = [SCRIPTS / "sg13g2_slgcp_1.sv", SCRIPTS / "gate_duty_monitor.sv"]
-    case = sorted((ROOT / "tests" / "cases" / CASE).glob("*"))
+    case = sorted((cases / CASE).glob("*"))
     sources = [*own, *models, *rtl, *bench]
     for source in sources + case:
         if not source.is_file():
@@ -73,7 +75,7 @@ def main():
          "--top-module", design["bench"]["top"], "--Mdir", str(build), "--build-jobs", "4", "--threads", "1",
          *map(str, sources)], work / "verilator.log", 1200)
     log = work / "simulation.log"
-    run([str(build / f"V{design['bench']['top']}"), f"+case={CASE}", f"+period_ns={period}"], log, 600)
+    run([str(build / f"V{design['bench']['top']}"), f"+case={CASE}", f"+cases={cases}", f"+period_ns={period}"], log, 600)
 
     # every gate reports once at the end of a passing run
     text = log.read_text()

@@ -17,6 +17,7 @@ CELL_MODELS = [KIT / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v",
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default=os.environ.get("CHECK_DESIGN", "design.json"))
     parser.add_argument("--patch", help="patch applied to the copied RTL")
     parser.add_argument("--cycles", type=int, default=1500)
     parser.add_argument("--work", default="build/checks/reset")
@@ -28,11 +29,11 @@ def main():
     shutil.rmtree(copy, ignore_errors=True)
     copy.mkdir(parents=True)
     try:
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / args.design).read_text())
         sources = [ROOT / name for name in design["files"]]
         macros = design["macros"]
     except (OSError, KeyError, ValueError) as error:
-        check.cannot_run(f"design.json: {error}")
+        check.cannot_run(f"{args.design}: {error}")
 
     # Icarus parses no property declarations, so the concurrent assertions are left out of the copies.
     files = []
