@@ -87,3 +87,28 @@ The plan of the saturation flag and of its ECO on the layout of release 1.1 was 
      - medium
      - A new register takes a leaf of its own clock or clock gate with a load to spare and no clock pin over 100 ps in the extraction of 1.1, and is placed within 30 um of the leaf's buffer. Without such a leaf, a new sg13g2_buf_4 leaf is added under the same gate and listed in the clock tree exceptions.
      - the clock pin slew, skew and SRAM clock checks and equiv on the ECO's database; the clock report in the ECO's run record; make clock-pin-compare, which fails on 1.2: 438 pins of 1.1 on untouched leaves read up to 1.5 ps slower through coupling to new and moved wires
+
+Release 2.0
+-----------
+
+The plan of the four-lane block fbrx4 was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Macros of 1,325,176 um2 and standard cells of 921,565 um2 at 53% give a core of 4,239,134 um2. A core of four to one (about 4,120 x 1,030 um) gives a die of about 4,155 x 1,065 um, which is 3.90 : 1, while the requirements' outline is four times longer than high and fbrx's die is 4.000 : 1.
+     - medium
+     - The die is four to one with fbrx's core margins, recomputed from fbrx4's first synthesis and rounded to rows and sites. The control region west of the banks is then about a quarter narrower than fbrx's, so its placed density is checked at the first placement.
+     - runs, fbrx4: first synthesis and outline (die 4,218.24 x 1,054.62 um, 4.000 : 1, 52.94% at the synthesized area) and fbrx4: first placement (placed density of the control region at most 0.48); the die and core area goals of signoff/fbrx4.toml; make check-floorplan LEVEL=fbrx4 in CI
+   * - D2
+     - The requirements give about 33,000 cells for seven SRAMs, which is the four-lane configuration, and fbrx's cell setting of 66,000 is twice that. A setting of twice whatever the first synthesis gives cannot fail.
+     - medium
+     - fbrx4's locked limits keep cells = 66,000, counted as for fbrx. The planned size is about 58,000 logic cells, and a miss is listed in the pending list, never hidden.
+     - the sign-off command's size check on fbrx4's synthesis (63,116 cells against 1.5 times 66,000, first full pass)

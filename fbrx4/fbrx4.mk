@@ -27,9 +27,14 @@ fbrx4-sources: patched
 	           $(MODEL_ENV) python3 $(FBRX4)/model/make_cases.py --lanes 4 --out $(FBRX4)/tests/cases > $(FBRX4)/cases.log'
 
 # layout, ECO, the whole sign-off, the own checks, the clock report and the views of fbrx4, as make signoff does for fbrx
-.PHONY: signoff4
+.PHONY: signoff4 picture4
 
 signoff4:
 	@$(MAKE) --no-print-directory signoff LEVEL=fbrx4
+
+# the README's picture of fbrx4, reduced from the one of its ECO's database
+picture4:
+	@$(MAKE) --no-print-directory eco LEVEL=fbrx4
+	convert build/flow4/pictures/fbrx_routed.png -resize 960x -colors 64 -strip doc/fbrx4_layout.png
 
 include fbrx4/function.mk
