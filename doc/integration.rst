@@ -11,6 +11,60 @@ Release 1.2
 Release 1.2 adds the sticky flag STATUS[4] (saturated) and reads revision 0x02 in ID[7:0] (interface specification, Saturation flag). Host software can tell the releases apart by the revision. It was made as an ECO on the layout of release 1.1, so the outline, pins, pin layers and shapes, TopMetal1 straps and routing layers are those of 1.1, and a chip built for 1.1 takes 1.2 in its place. The netlist, parasitics, GDS and timing models are new and must replace 1.1's. The abstract's pin shapes and antenna figures equal 1.1's (make abstract-compare). The patch adds five registers to existing clock leaves, so the insertion delays below moved by at most 2 ps, and five flip-flops to the scan chains.
 
 
+Release 2.0: fbrx4
+------------------
+
+fbrx4 is the four-lane block for a sector that carries all 16 carriers: 32 streams, four lanes and seven SRAMs, with the function, ports, pin names and pin order of release 1.2. It reads 0x46420402 in ID, so host software can tell it from fbrx by ID[15:8] (LANES), and stream s lies in lane s / 8 at slot s mod 8 for s = 0 to 31. BANDWIDTH3 configures streams 24 to 31. The numbering rule below holds with four positions in each group (group 0 lanes 0 to 3, then group 1), so each group holds two carriers and at most three groups mix bandwidths. The worst legal mix at 16 carriers, 15 at 150 kHz and one at 100 kHz, takes 23,760 cycles of the 24,000 allowed in the last symbol of a burst (bench run mixed48 of fbrx4).
+
+Its module and hand-off views keep the name fbrx, so a chip that holds both blocks must rename one of them in its netlist, abstract, models and GDS.
+
+Figures in this section were measured on the first full pass of fbrx4 (runs, fbrx4: first full pass), which is not yet signed off. They will be measured again on the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - fbrx4
+     - fbrx (1.2)
+   * - die
+     - 4,218.24 x 1,054.62 um
+     - 3,794.88 x 948.78 um
+   * - core, from the lower left corner of the die
+     - 17.76, 18.90 to 4,200.48, 1,035.72 um
+     - 17.76, 18.90 to 3,777.12, 929.88 um
+   * - s_axis pins, north edge, Metal2
+     - x = 2,076.96 to 2,114.40 um
+     - x = 1,875.36 to 2,102.88 um
+   * - m_axis pins, south edge, Metal2
+     - x = 513.12 to 815.52 um
+     - x = 756.96 to 1,012.32 um
+   * - ring pins, west edge, Metal3
+     - y = 658.98 to 674.94 um
+     - y = 553.14 to 569.10 um
+   * - clock and test pins, east edge, Metal3
+     - y = 375.90 to 544.74 um
+     - y = 375.90 to 882.42 um
+   * - TopMetal1 straps
+     - 56 VSS from x = 31.36 um and 55 VDD from x = 69.16 um, 75.6 um pitch, y = 18.3 to 1,035.9 um
+     - 50 of each net, y = 18.3 to 930.5 um
+   * - clk insertion, slow corner, with the 5% derate (make clock-report)
+     - 2.513 to 2.950 ns, mean 2.745 ns, spread 0.438 ns
+     - 2.444 to 2.843 ns, mean 2.655 ns
+   * - clk insertion, typical and fast
+     - 1.652 to 1.927 ns, 1.154 to 1.344 ns
+     - 1.604 to 1.847 ns, 1.117 to 1.284 ns
+   * - model clock tree arcs, clk rising, nominal
+     - 2.293 to 2.714 ns slow, 1.470 to 1.733 ns typical, 1.004 to 1.184 ns fast
+     - 2.164 to 2.547 ns slow
+   * - power, typical corner, workload
+     - 51.5 mW, 16.0 mW of it in the clock network
+     - 41.1 mW, 12.5 mW
+   * - block's static drop, ideal straps
+     - 0.90 mV (0.08%) VDD, 0.82 mV (0.07%) VSS
+     - 0.84 mV, 0.81 mV (1.1)
+
+The straps follow the rules of fbrx (2.2 um wide, VDD 37.8 um east of each VSS strap), so the chip's TopMetal2 grid lands on fbrx4 as on fbrx. Of the 36 mV drop budget, 35.1 mV on VDD and 35.2 mV on VSS are left to the chip's grid, bumps and package.
+
 Stream numbering
 ----------------
 

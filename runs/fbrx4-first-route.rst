@@ -81,3 +81,57 @@ make eco LEVEL=fbrx4 ran the scripted ECO of fbrx on the routed database (39 min
     cells added: 10
 
 The worst setup endpoints on the extraction are the intake's arrival counts (u_intake/gen_stream[0].count[2], +0.45 ns), while the flow's extraction of the same database read +0.843 ns at lane 3's multiplier: the class of long intake nets that the flow's estimate reads low (runs, Global route against extraction).
+
+Sign-off run
+------------
+
+signoff run signoff/fbrx4.toml -j 10 ran on the ECO result from 15:40 UTC, beside make checks, make clock-report and make views views-compare with LEVEL=fbrx4, on the working checkout of 97919a6. Every check that had ended when this record was written passed:
+
+.. code-block:: text
+
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  bench        16 of 16 items passed, 38 s
+    PASS  slack        42 of 42 items passed, 256 s
+    PASS  corners      12 of 12 items passed, 257 s
+    PASS  clocks       16 of 16 items passed, 392 s
+    PASS  gatesim      24 of 24 items passed, 1027 s
+    PASS  equiv        6 of 6 items passed, 1751 s
+    PASS  power        4 of 4 items passed, 1796 s
+    PASS  routing      6 of 6 items passed, 2024 s
+    PASS  ir           2 of 2 items passed, 2150 s
+    PASS  rtl          7 of 7 items passed, 2634 s
+    PASS  lvs          13 of 13 items passed, 2684 s
+
+Lock, design, placement, structure, grid, antenna, parasitics, electrical, crossings, coverage, constrained, exceptions, sdc, macros and mutants passed as well. drc, which ran the kit's extra rule sets too, had not ended after 95 minutes (the main deck reported 0 errors for its maximum rule set in 1,417 s), so the run has no verdict yet, and the goals, faults and record checks were not reached. The power table sums to 51.47 mW (7.72 mW of it in the SRAMs). The IR check found 0.90 mV worst on VDD and 0.82 mV on VSS with ideal straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check (LEVEL=fbrx4, CHECKS_ECO_REQUIRED=1)
+     - figure
+     - limit
+   * - scan_shift
+     - 7,946 of 7,946 flip-flops
+     - every flip-flop
+   * - reset_xcheck
+     - 0 unknown samples in 1,500 cycles
+     - 0
+   * - clock_skew
+     - 0.438 ns
+     - 0.6 ns
+   * - sram_clock
+     - 0.090 ns
+     - 0.3 ns
+   * - gating_share
+     - 98.8%
+     - 85%
+   * - clock_power
+     - 15.98 mW
+     - 21 mW
+   * - utilization
+     - 52.94%
+     - 53%
+
+The clock report gives a mean insertion of 2.745 ns at the slow corner (2.513 to 2.950 ns) and 3,679 clock cells on clk with 855 hold buffers. The views check passed, and every port of the six timing models is within 0.010 ns of flat timing.
+
+Not run in this pass: the release run, --record, and the CI run of the final commit (CI was emulated on a clean clone of 13d2dc6 with an empty HOME: make ci passed for both levels in 27 min 34 s, with the fbrx4 flow running on the same machine).

@@ -313,3 +313,30 @@ Every run that decided something has a record in this folder. Slack is at the sl
      -
      - 1,003,573
      - fbrx4: first placement
+   * - fbrx4 pass-1 at global route (make final LEVEL=fbrx4)
+     - global route
+     - +0.460
+     - 0
+     - +0.075
+     - 0
+     -
+     -
+     - fbrx4: first full pass
+   * - fbrx4 pass-1, routed base (flow extraction)
+     - GDS
+     - +0.843
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,159,291
+     - fbrx4: first full pass
+   * - fbrx4 pass-1 ECO (make eco LEVEL=fbrx4), whole sign-off run
+     - GDS
+     - +0.456
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 1,159,376
+     - fbrx4: first full pass

@@ -1,12 +1,42 @@
 # fbrx
 
-fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-station baseband chip. It takes the down-converted samples of 24 slot-aligned streams (12 carriers of up to 150 kHz, two diversity branches each), windows and folds them through the root-raised-cosine prototype, runs a direct DFT with a per-symbol rotation for each stream and symbol, replaces the sync and pilot positions by channel samples, and sends the subcarrier results and the burst estimates of frequency offset and timing to the equalizer. It is one flat IHP SG13G2 block at 103 MHz with three lanes, six SRAMs and about 47,000 logic cells, written in SystemVerilog and implemented with OpenROAD-flow-scripts and the project's own Tcl.
+fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-station baseband chip. It takes the down-converted samples of 24 slot-aligned streams (12 carriers of up to 150 kHz, two diversity branches each), windows and folds them through the root-raised-cosine prototype, runs a direct DFT with a per-symbol rotation for each stream and symbol, replaces the sync and pilot positions by channel samples, and sends the subcarrier results and the burst estimates of frequency offset and timing to the equalizer. It is one flat IHP SG13G2 block at 103 MHz with three lanes, six SRAMs and about 47,000 logic cells, written in SystemVerilog and implemented with OpenROAD-flow-scripts and the project's own Tcl. Release 2.0 adds fbrx4, the four-lane configuration of the same design for a sector with all 16 carriers: 32 streams, seven SRAMs and about 58,000 logic cells, built as a second block from the same sources.
 
 ![routed layout](doc/layout.png)
 
 The picture shows the layout of release 1.2, the signed-off layout of release 1.1 with the cells of the saturation flag ECO ringed in white (make flag-eco draws it with eco/picture.tcl, and make picture reduces it). The three banks sit along the south edge with the lanes above them, the tap and coefficient memories on the north edge at the middle of the lane array, and the pilot memory and the control region at the west end. clk enters on the east edge, and its trunk runs to the middle of the registers, where an H-tree feeds eight taps along the block.
 
 **Status: release 1.2 (commit 2dee3a0) is released.** Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 as a functional ECO on the signed-off database of release 1.1 (runs, Release 1.2: saturation flag ECO). A clean checkout of 2dee3a0 ran make eco-signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14 in 1 h 1 min, on a build folder that held only the stages and results of 1.1's release run: make kept every stage of 1.1 by its content stamp and rebuilt every stage of 1.2. The sign-off command gave SIGNOFF PASS on signoff/fbrx_eco.toml with the release bars (31 checks, the record check against the fbrx_eco rows of runs/signoff.csv among them), every own check passed, and the views were built, checked, within 0.010 ns of flat timing and equal to 1.1's abstract. The fbrx_eco rows come from make eco-signoff SIGNOFF_RECORD=--record on a6a5e53, which ran the kit's extra DRC rules too (5,321 s) and built the same database byte for byte. One rule of the plan is missed: 438 clock pins of 1.1 on leaves the patch did not touch read up to 1.5 ps slower (Open items). Release 1.1 is commit 54bc9a4. A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
+
+## Release 2.0: fbrx4 (in progress)
+
+![fbrx4 routed layout](doc/fbrx4_layout.png)
+
+fbrx4 is the function of release 1.2 with LANES = 4: 32 streams, four banks along the south edge with a lane above each, the tap and coefficient memories on the north edge between lanes 1 and 2, and the pilot memory and the control region at the west end (Specification, Release 2.0: fbrx4). Its sources are release 1.2's patched copies with the patches in fbrx4/ applied, so rtl/, tb/ and the flow scripts of 1.x are unchanged and make signoff and make eco-signoff still rebuild releases 1.1 and 1.2. Every flow, check and view target builds fbrx4 with LEVEL=fbrx4, and make signoff4 runs the whole of it. For the chip team it is a second block: a new outline of 4,218.24 x 1,054.62 um, 32 streams, seven SRAMs, and the ports, pin names and pin order of fbrx.
+
+**Status: not signed off yet.** The first full pass (runs, fbrx4: first full pass) built the layout and the ECO from the fixed outline. A whole run of the sign-off command on its ECO result passed every check that had ended (all but drc, goals, faults and record; drc with the kit's extra rule sets was still running), and the own checks, the clock report and the views with their comparison passed. No release run has been made.
+
+Figures of the first full pass of fbrx4 beside release 1.2's. The fbrx4 column comes from the sign-off command's whole run on its ECO result (build/signoff/fbrx4), make checks LEVEL=fbrx4 CHECKS_ECO_REQUIRED=1, make clock-report and make views views-compare LEVEL=fbrx4 on the working checkout of 97919a6 (runs, fbrx4: first full pass). The 1.2 column is from its release run.
+
+| target (Requirements, fbrx4 limits) | limit | fbrx4, first pass | 1.2 |
+|---|---|---|---|
+| setup, func | 9.708 ns, slow corner, 5% OCV, 0.3 ns uncertainty | +0.456 ns slow, +2.191 typical, +2.869 fast; +8.614 ns in shift | +0.746 ns; +8.557 in shift |
+| hold | 0 ns at every corner, 0.05 ns uncertainty | +0.062 ns fast, +0.119 typical, +0.201 slow | +0.056 ns fast |
+| slew, capacitance, fanout, port budgets | Liberty limits, fanout 8 on clocks; samples 4.4 ns, ready 5.3 ns, results 3.9 ns, ring 16 ns | electrical, clocks and slack checks pass in both modes at every corner | pass |
+| core skew | 0.6 ns | 0.438 ns slow (own script), 0.276 typical, 0.191 fast | 0.399 ns |
+| SRAM clock lag | 0.3 ns, all SRAMs | 0.090 ns worst of seven | 0.032 ns of six |
+| clock gating | at least 85% of flip-flops | 98.8% | 98.6% |
+| clock network power | 21 mW (fbrx4), 16 mW (fbrx) | 15.98 mW | 12.52 mW |
+| power | 60 mW goal; aim 54.8 mW, no more per stream than 1.2 | 51.5 mW at the typical corner in the workload, 1.61 mW per stream | 41.08 mW, 1.71 mW per stream |
+| throughput | 24,000 cycles | 20,960 at N = 48 on 32 streams; 23,760 in the worst mix at 16 carriers with its trailer; 19,083 with three mixed groups | 20,951; 23,361 |
+| starting utilization | 53% | 52.94% of the core at the synthesized area, die 4.000 : 1 | 52.94% |
+| scan | every flip-flop on a chain, shifted at 25 MHz | 7,946 of 7,946 shifted through the eight chains | 6,520 of 6,520 |
+| reset | no control output unknown after reset | none in 1,500 cycles | none |
+| static IR drop | 3% per rail | 0.90 mV (0.08%) VDD, 0.82 mV (0.07%) VSS | 0.84, 0.81 mV |
+| cells | setting 66,000, bar 1.5 times | 63,116 at synthesis (58,346 logic cells); 73,831 placed and routed without fill | 47,059 logic cells |
+| rtl check | every compare point proved | passes; 574 of 26,185 points rest on 20,000 random cycles | 459 of 21,490 |
+| coverage, mutants | 90% lines and branches | 99.88% lines, 99.29% branches; 27 of 30 mutants and 20 of 20 control mutants caught | 99.9%, 99.3% |
+| views | checked, within 0.010 ns of flat timing | check passed; every port within 0.010 ns in every corner and mode | same |
 
 ## RTL freeze
 
@@ -88,7 +118,7 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs: model self-check, function checks (lock, design, bench, coverage, mutants), the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | what CI runs, for fbrx and fbrx4 side by side (logs in build/ci): model self-check, function checks (lock, design, bench, coverage, mutants; release 1.2's bench for fbrx), the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | the twelve bench runs on the RTL through `signoff` |
 | `make cases` | regenerates tests/cases from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages; a stage is redone when the content of its inputs changes |
@@ -107,6 +137,11 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 | `make flag-attempt-space`, `make flag-attempt-hold`, `make flag-attempt-trim`, `make hold-check` | the three attempts at that rule, as ECO variants flagspace, flaghold and flagtrim beside release 1.2, and the router's checker on 1.1 with its clock nets as they are, held, and held with trimmed rectangles |
 | `make clock-pin-compare`, `make leaf-coupling` | every clock pin of 1.1 against 1.2 (fails while any pin on an untouched leaf is slower; `make clock-pin-compare-self` shows it passing on 1.1 against itself and failing on a garbled dump), and the cause on each leaf with a slower pin |
 | `make eco-signoff` | release 1.2: the ECO, the whole sign-off run of signoff/fbrx_eco.toml, the own checks and the clock report on the ECO's database, and the views in build/views-flag with their check, their comparison against flat timing and the abstract against 1.1's (`make abstract-compare`); takes `SIGNOFF_RECORD` and `SIGNOFF_RELEASE` like make signoff |
+| `make fbrx4-sources` | release 2.0: fbrx4's sources in build/fbrx4, release 1.2's patched copies with the patches in fbrx4/ applied, and the cases the model writes for four lanes |
+| `make model-check4`, `make bench4`, `make function4` | fbrx4's model self-check at four lanes, its twelve bench runs, and the bench with coverage and mutants, through `signoff` on signoff/fbrx4.toml |
+| `make LEVEL=fbrx4 TARGET` | any flow, check, report or view target above for fbrx4, in build/flow4, build/checks4 and build/views4 (for example `make place LEVEL=fbrx4`, `make checks LEVEL=fbrx4`) |
+| `make signoff4` | fbrx4's layout, ECO, whole sign-off run, own checks, clock report and views with their comparison, as make signoff for fbrx; takes `SIGNOFF_RECORD` and `SIGNOFF_RELEASE` |
+| `make picture4` | fbrx4's picture in doc/fbrx4_layout.png, from its ECO's database |
 
 .ci/run installs what is missing and calls `make ci`. build/ holds every result and can be a link to a cache folder.
 
@@ -133,12 +168,18 @@ make views writes them into build/views (Integration notes, Hand-off views):
 | tests/cases/ | generated test cases, and bad inputs of the own checks |
 | constraints/ | the SDC of the func and shift modes |
 | flow/ | ORFS settings, the project's hooks, the clock distribution, the ECO and the hand-off views |
+| fbrx4/ | release 2.0: the patches that make fbrx4's sources, its settings, outline and make targets |
 | scripts/ | the project's own checks and the clock report |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review and verification plan |
 | runs/ | the run table, a record of each run that decided something, and signoff.csv |
 
 ## Open items
+
+- fbrx4 (release 2.0) is not signed off: its first full pass was not a release run, and the figures above must be taken again by make signoff4 with --record and then with --release on a clean checkout.
+- fbrx4's module and hand-off views keep the name fbrx, so a chip that holds both blocks must rename one of them (Integration notes, Release 2.0: fbrx4).
+- fbrx4's pilot estimator can be frozen on the edge that registers a channel sample (N = 8, lane 3's beat refused), so its pulse mask acts and is tested by the four-lane ringstall run; the lanes' mask never acts, which saturation_never_masked asserts in every run (verification plan, Release 2.0).
+- fbrx4/outline.tcl repeats the derivation of flow/outline.tcl with fbrx4's cell area and bank count, because the outline script of 1.1 stays as it is.
 
 - In release 1.2 the exact latency of one cycle from rounding to the flag is held by RTL assertions, which run in the RTL bench runs only. One mutant in the new logic survives, the lanes' pulse mask (saturated_result && run), because no port stimulus freezes a lane in the cycle after it rounds a clipped value (verification plan, Release 1.2).
 - Release 1.2 misses the plan's rule that no existing clock pin gets slower, and make clock-pin-compare fails. On the flow's extraction at the typical corner, 438 of the 6,498 clock pins of 1.1 on leaves that took no new register read slower, by at most 1.5 ps (gen_lane[2].u_lane round registers, 30.8 to 32.3 ps); the worst pin of the block, gen_lane[0].u_lane/frozen, reads 138.05 ps against 137.68 ps. make leaf-coupling traces the 98 leaves: 11 were rerouted by the router, 14 gained coupling to new wires of the patch, 29 to rerouted or reconnected nets of 1.1 and other clock nets, and 44 only capacitance to ground. Leaf nets carry no non-default rule (only the trunk, the H-tree and the upper tree levels do), so the ECO's router may lay wires beside them at minimum spacing and move them. Three attempts after the release, in ECO variants beside 1.2 (make flag-attempt-space, flag-attempt-hold, flag-attempt-trim), did not meet it. Routing the changed nets at twice the minimum spacing left 352 pins slower (at most +1.4 ps, the worst pin at 137.96 ps, setup +0.733 ns), since the router moved more leaves instead. Holding every untouched clock net as special wiring did not converge (2,785 markers after three passes): the held copy alone gives 2,127 spacing markers on 1.1's legal layout, because the router extends a special rectangle by half its width (make hold-check). With the rectangles shortened by that much, the held copy gives 5 markers, but the router stalled at 20 shorts on Metal2 and was stopped. The best figure, 352, was not signed off; release 1.2 has 438 (runs, Release 1.2: saturation flag ECO, Clock pins of 1.1 in 1.2).
