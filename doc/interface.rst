@@ -199,9 +199,9 @@ Every accepted beat of an enabled stream writes its sample into the stream's rin
 
 A beat with TUSER[5] set is a symbol start. It is the first sample of a new symbol period for all streams at once, whatever its stream number, and it is a start even when its own sample is dropped. The samples of every stream that were accepted before it belong to the symbols already complete, and its own sample belongs to the new period. At a symbol start the window of each enabled stream is fixed as the 4M samples most recently written to its ring before the start beat. The window starts at ring position w = (write position - 4M) mod 240, and its oldest sample is x[0].
 
-A symbol start takes effect only when the processing of the previous symbol, trailer included, is complete and every sample accepted before it has been written to its bank. A new symbol therefore never overlaps the previous one, even after a long stall on the result port. Because s_axis_tready cannot depend on the beat offered, the intake lowers it once the current period has received as many beats as its enabled streams need (the sum of their M) while the previous symbol is still being processed. An early start beat can still be taken into the two-entry input buffer, where it waits, and s_axis_tready stays low while it waits.
+A symbol start takes effect only when the processing of the previous symbol, trailer included, is complete and every sample accepted before it has been written to its bank. A new symbol therefore never overlaps the previous one, even after a long stall on the result port. Because s_axis_tready cannot depend on the beat offered, the intake lowers it while the previous symbol is still being processed once the current period has received as many beats as its enabled streams need (the sum of their M), counting every beat accepted since the start beat, the start beat and dropped beats included. An early start beat can still be taken into the two-entry input buffer, where it waits. One more beat is taken into the buffer's second entry four cycles after the early start, and that beat belongs to the new period. s_axis_tready then stays low until the start takes effect.
 
-The intake takes at most one beat every four cycles, which is over eight times the sample rate of 24 streams at N = 48 and over six times that of 32 streams. A start beat spends about 33 more cycles on the framing check before the first pass begins. The check takes one cycle for each stream, so at four lanes it takes about 41.
+The intake sustains one beat every four cycles, which is over eight times the sample rate of 24 streams at N = 48 and over six times that of 32 streams. Its two-entry input buffer can take two more, so up to three beats can be taken within four cycles after an idle spell. A start beat spends about 33 more cycles on the framing check before the first pass begins. The check takes one cycle for each stream, so at four lanes it takes about 41.
 
 While the window of a stream has not yet been folded, at most 240 - 4M samples of that stream may arrive after the symbol start, since the next one would overwrite the oldest unread sample. A beat of that stream is then held until the fold is done. Once the fold is done a stream has no limit, and later samples may overwrite old ones, because only the newest 4M samples are read at the next start.
 
@@ -216,7 +216,7 @@ After rst_n is released the intake clears every bank word and the pilot estimato
 Processing
 ----------
 
-The symbol index n counts the symbols of a burst from 0 to L - 1, where L is the active burst length. At every accepted symbol start the index becomes the staged NEXT_SYMBOL.index if that is applied at this start with NEXT_SYMBOL.load set. Otherwise it becomes 0 at the first start after a reset and (n + 1) mod L after that (L = 0 counts as 256).
+The symbol index n counts the symbols of a burst from 0 to L - 1, where L is the active burst length. At every accepted symbol start the index becomes the staged NEXT_SYMBOL.index if that is applied at this start with NEXT_SYMBOL.load set. Otherwise it becomes 0 at the first start after a reset and (n + 1) mod L after that (L = 0 counts as 256). At a start that applies a configuration, L is the new burst length.
 
 Symbols 0 and 1 are sync symbols, with a known value on every subcarrier. Symbol n >= 2 is a pilot symbol when n mod 5 equals the pilot phase, and its pilots sit on the subcarriers k with k mod 2 equal to the pilot parity. All other positions carry data.
 
@@ -244,7 +244,7 @@ Burst estimates
 Each stream has two correlation sums for the burst, each a complex pair of 32-bit two's complement integers. The product term used for both is t(a, b) = (a * conj(b)) shifted right arithmetically by 15 bits, on each of its real and imaginary parts, with no rounding.
 
 - The timing sum adds t(H(k), H(k-1)) for k = 1 .. N-1 on symbols 0 and 1.
-- The frequency sum adds t(H(k), H5(k)) at every pilot position of every pilot symbol with n >= 7, where H5(k) is the channel sample at the same position five symbols earlier. The previous pilots are kept in the pilot memory and are zero after a reset.
+- The frequency sum adds t(H(k), H5(k)) at every pilot position of every pilot symbol with n >= 7, where H5(k) is the last channel sample written to the stream's pilot word k/2, which is the one five symbols earlier while the pilot pattern is unchanged. The pilot words are kept in the pilot memory and are zero after a reset.
 
 Both sums start from zero at symbol 0. After the symbol with n = L - 1 has been processed, one trailer beat is sent for every enabled stream in ascending stream order. It carries the angle of each sum, computed by this CORDIC (16-bit full circle, 0x4000 is a quarter turn):
 
@@ -323,7 +323,7 @@ In revision 0x01 STATUS[4] always reads 0.
 Throughput
 ----------
 
-One pass with subcarrier count N takes 4M fold reads, N/2 fold writes and N x (N + 1) transform cycles, plus about 20 cycles of pipeline fill. With every stream at N = 48 one symbol takes about 20,900 cycles from the accepted symbol start to its last result beat, against the 24,000 allowed and the 42,900 cycles of a symbol period. The trailer adds about 40 cycles for each stream at the end of a burst.
+One pass with subcarrier count N takes 4M fold reads, N/2 fold writes and N x (N + 1) transform cycles, plus about 20 cycles of pipeline fill. With every stream at N = 48 one symbol takes about 20,900 cycles from the accepted symbol start to its last result beat, against the 24,000 allowed and the 42,900 cycles of a symbol period. The trailer at the end of a burst adds 1,183 cycles with 24 streams and 1,566 with 32, about 49 for each stream.
 
 The lanes run in lockstep, so four lanes take the same passes as three and a symbol takes only the eight cycles of the longer framing check more. The tightest case at four lanes is the worst legal mix of 16 carriers, 15 at N = 48 and one at N = 32, whose two streams share group 7 with an N = 48 carrier. It takes about 22,100 cycles, and about 23,800 in the last symbol of a burst, with the trailers of 32 streams.
 
@@ -438,7 +438,7 @@ Word addresses. Registers are in the core domain unless noted. Staged registers 
    * - 0x1000 .. 0x11FF
      - TAPS
      - W, R deferred
-     - tap memory, word j holds tap j in [15:0]
+     - tap memory, tap j in word j. [31:16] is stored and read back, and the fold uses [15:0].
    * - 0x2000 .. 0x20FF
      - COEFFICIENTS
      - W, R deferred
@@ -446,11 +446,11 @@ Word addresses. Registers are in the core domain unless noted. Staged registers 
    * - 0xFF00
      - NODE_STATUS
      - RO, W1C, ring domain
-     - [0] core reset seen (sticky, set by ring reset and by every core reset, cleared by writing 1), [1] core in reset
+     - [0] core reset seen, [1] core in reset. Bit 0 is sticky. It is set by ring reset and by every core reset and cleared by writing 1, and it stays set while the core is in reset.
 
 All registers reset to zero with rst_n, except NODE_STATUS, which is in the ring domain. After a core reset every stream is off until a configuration is applied.
 
-A staged configuration is applied at the symbol start that makes SYMBOL_COUNT equal to APPLY.count while APPLY.armed is set. At that start BURST, NEXT_SYMBOL and BANDWIDTH0 to 3 are copied to their active copies, APPLY.armed is cleared, and the new symbol is processed with the new configuration. The windows of that symbol use the new bandwidths, and the sample of the start beat itself is stored, or dropped, under the new configuration. Because the count is that of accepted starts, a stall on the result port cannot move a register change to another symbol. To configure before traffic, write the staged registers, then APPLY with count SYMBOL_COUNT + 1 and armed set.
+A staged configuration is applied at the symbol start that makes SYMBOL_COUNT equal to APPLY.count while APPLY.armed is set. SYMBOL_COUNT and SYMBOL_INDEX change when a start takes effect. At that start BURST, NEXT_SYMBOL and BANDWIDTH0 to 3 are copied to their active copies, APPLY.armed is cleared, and the new symbol is processed with the new configuration. The windows of that symbol use the new bandwidths, and the sample of the start beat itself is stored, or dropped, under the new configuration. Because the count is that of accepted starts, a stall on the result port cannot move a register change to another symbol. To configure before traffic, write the staged registers, then APPLY with count SYMBOL_COUNT + 1 and armed set.
 
 A memory write goes into a one-word request register and reaches the memory in its next cycle that is neither used by the pipeline nor stalled. A read of a memory address also goes into that register: the ring access answers at once with data 0, and when the memory has been read the data appears in MEM_READ_DATA and STATUS[3] is set. A memory access while the request register is full answers busy. STATUS[2] shows a pending request. STATUS[3] is cleared when a memory read is accepted into the request register, and reading MEM_READ_DATA does not clear it. Register bits that the table does not name read as zero, and writes to them are ignored. The pipeline reads the tap memory during every fold and the coefficient memory during every transform, so a coefficient written while symbols are processed takes effect at an unspecified point: load coefficients while no symbol is in progress.
 
@@ -497,8 +497,8 @@ These maps are not visible at the ports. They are given for debug and for the mo
 
    * - words
      - contents
-   * - 32s + k/2, k/2 < 24
-     - last channel sample of stream s at pilot subcarrier k
+   * - 32s + j, j < 24
+     - pilot word j of stream s, which holds the last channel sample written at pilot subcarrier 2j or 2j + 1
    * - 32s + 24, 25
      - frequency sum of stream s, real and imaginary part
    * - 32s + 26, 27
