@@ -1,10 +1,11 @@
 # fbrx: RTL, model, bench, flow and sign-off
 
-# the level that make builds: fbrx (releases 1.0 to 1.2) or fbrx4 (release 2.0)
+# the level that make builds: fbrx (releases 1.0 to 1.2), fbrx13 (release 1.3) or fbrx4 (release 2.0)
 LEVEL ?= fbrx
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_JOBS ?= 8
 
+include fbrx13/fbrx13.mk
 include fbrx4/fbrx4.mk
 include model/model.mk
 include flow/flow.mk
@@ -26,23 +27,25 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS)
 
-# what CI runs on every landing: each level's function checks and its flow through placement with the early sign-off run,
-# the two levels side by side, each with its log in build/ci
+# what CI runs on every landing: the function checks of the two current levels and their flows through placement with
+# the early sign-off run, side by side, each with its log in build/ci. Releases 1.1 and 1.2 stay buildable by make
+# signoff and make eco-signoff, outside CI.
 CI_LOGS = build/ci
-CI_fbrx = model-check function eco-bench ci-flow early check-utilization check-scan
-CI_fbrx4 = model-check4 function4 ci-flow early check-utilization check-scan
+CI_LEVELS = fbrx13 fbrx4
+CI_fbrx13 = function13 ci-flow early check-utilization check-scan check-reset check-reset-fails
+CI_fbrx4 = model-check4 function4 ci-flow early check-utilization check-scan check-reset
 
 .PHONY: ci-level
 
 ci: fbrx4-sources
 	@mkdir -p $(CI_LOGS)
-	@for level in fbrx fbrx4; do \
+	@for level in $(CI_LEVELS); do \
 	    { $(MAKE) --no-print-directory ci-level LEVEL=$$level > $(CI_LOGS)/$$level.log 2>&1; \
 	      echo $$? > $(CI_LOGS)/$$level.status; } & \
 	done; \
 	wait; \
 	status=0; \
-	for level in fbrx fbrx4; do \
+	for level in $(CI_LEVELS); do \
 	    cat $(CI_LOGS)/$$level.log; \
 	    test "$$(cat $(CI_LOGS)/$$level.status)" = 0 || { echo "ci: $$level failed"; status=1; }; \
 	done; \
@@ -57,12 +60,25 @@ ci-level:
 # run to the release bars as well, with the record check comparing against runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
+# The three parts run side by side, each with its log in build/signoff-logs/LEVEL.
+SIGNOFF_LOGS = build/signoff-logs/$(LEVEL)
+
 signoff: eco
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || status=1; \
-	$(MAKE) --no-print-directory checks CHECKS_ECO_REQUIRED=1 || status=1; \
-	$(MAKE) --no-print-directory clock-report CHECKS_ECO_REQUIRED=1 || status=1; \
-	$(MAKE) --no-print-directory views views-compare VIEWS_VARIANT=eco || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+	    > $(SIGNOFF_LOGS)/signoff.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/signoff.status; } & \
+	{ { status=0; \
+	    $(MAKE) --no-print-directory checks CHECKS_ECO_REQUIRED=1 || status=1; \
+	    $(MAKE) --no-print-directory clock-report CHECKS_ECO_REQUIRED=1 || status=1; \
+	    exit $$status; } > $(SIGNOFF_LOGS)/checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/checks.status; } & \
+	{ $(MAKE) --no-print-directory views views-compare VIEWS_VARIANT=eco \
+	    > $(SIGNOFF_LOGS)/views.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/views.status; } & \
+	wait; \
+	status=0; \
+	for part in checks views signoff; do \
+	    cat $(SIGNOFF_LOGS)/$$part.log; \
+	    test "$$(cat $(SIGNOFF_LOGS)/$$part.status)" = 0 || { echo "signoff: $$part failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # the README's picture, reduced from the one of release 1.2's database with the patch ringed

@@ -78,7 +78,7 @@ At most three groups then mix bandwidths, and the groups with the widest streams
 Start-up
 --------
 
-1. Release ring_rst_n, then rst_n. The core clears its banks and pilot memory in 1,024 cycles, during which s_axis_tready is low.
+1. Assert both resets together for at least three clk cycles with clk running, which clears the memory request register. Release ring_rst_n, then rst_n. The core clears its banks and pilot memory in 1,024 cycles, during which s_axis_tready is low.
 2. Load the tap memory (0x1000) and the coefficient memory (0x2000) over the ring. Each write occupies the memory request register until it has been carried out, and a write that finds the register full answers busy and must be repeated.
 3. Write BURST, NEXT_SYMBOL (index 0, load set) and BANDWIDTH0 to 3.
 4. Read SYMBOL_COUNT and write APPLY with count SYMBOL_COUNT + 1 and armed set. The configuration then applies at the next symbol start.
@@ -92,7 +92,7 @@ Staged registers take effect together at one symbol start, chosen by APPLY.count
 Resets
 ------
 
-A core reset (rst_n) stops the core at once. Beats in flight on both AXI4-Stream ports are lost, the registers return to zero, all streams are off and the rings are cleared after release. The tap and coefficient memories keep their contents. The ring node keeps running, answers core accesses with status 2 while the core is in reset, and sets NODE_STATUS[0]. On seeing that bit the host must:
+A core reset (rst_n) stops the core at once. Beats in flight on both AXI4-Stream ports are lost, the registers return to zero, all streams are off and the rings are cleared after release. The tap and coefficient memories keep their contents, and a memory access that was accepted before the reset is carried out after the release. The ring node keeps running, answers core accesses with status 2 while the core is in reset, and sets NODE_STATUS[0]. On seeing that bit the host must:
 
 1. clear NODE_STATUS[0] by writing 1,
 2. rewrite BURST and BANDWIDTH0 to 3,
@@ -208,7 +208,7 @@ The block was closed to the budgets below, in the func and shift modes. Delays c
      - 16 ns
    * - rst_n, ring_rst_n
      - clk, ring_clk
-     - at most 9.708 ns from the port to the reset synchronizer, without hold
+     - at most 9.708 ns from the port to the first stage of each reset synchronizer, without hold
      - input delay 16 ns, removal timed
    * - scan_en, test_mode
      - none

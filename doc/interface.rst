@@ -1,7 +1,7 @@
 Interface
 =========
 
-fbrx demodulates the samples of 8 x LANES slot-aligned streams. Releases 1.0 to 1.2 are built with three lanes and 24 streams, and release 2.0 (level fbrx4) with four lanes and 32 streams. Release 2.0 has the function of release 1.2, and only the stream count and the ID differ. The block takes one complex sample per beat on the sample port, keeps a 240-sample history ring for each stream, and at every symbol start windows, folds and transforms the newest samples of each enabled stream. Each symbol of each stream gives N subcarrier results on the result port, two per beat. At the end of a burst a trailer beat for each stream carries the frequency offset and timing estimates. Configuration and coefficient loading go over a daisy-chained ring that runs on its own clock. The signal model is that of "Frequency Recovery and Receiver Design Issues in FBMC Wireless Systems", Section 2.2.
+fbrx demodulates the samples of 8 x LANES slot-aligned streams. Releases 1.0 to 1.3 are built with three lanes and 24 streams, and release 2.0 (level fbrx4) with four lanes and 32 streams. Release 2.0 has the function of release 1.3, and only the stream count and the ID differ. The block takes one complex sample per beat on the sample port, keeps a 240-sample history ring for each stream, and at every symbol start windows, folds and transforms the newest samples of each enabled stream. Each symbol of each stream gives N subcarrier results on the result port, two per beat. At the end of a burst a trailer beat for each stream carries the frequency offset and timing estimates. Configuration and coefficient loading go over a daisy-chained ring that runs on its own clock. The signal model is that of "Frequency Recovery and Receiver Design Issues in FBMC Wireless Systems", Section 2.2.
 
 This document gives everything that can be seen at the ports and registers. Every result is bit-exact to the reference model in model/.
 
@@ -119,14 +119,14 @@ Stream s is held by lane s / 8 at slot s mod 8, and its samples are stored in th
      - lane 2
      - lane 3
      - ID
-   * - 1.0 to 1.2
+   * - 1.0 to 1.3
      - 3
      - 0 .. 23
      - 0 .. 7
      - 8 .. 15
      - 16 .. 23
      -
-     - 0x46420301 (1.0, 1.1), 0x46420302 (1.2)
+     - 0x46420301 (1.0, 1.1), 0x46420302 (1.2, 1.3)
    * - 2.0
      - 4
      - 0 .. 31
@@ -394,7 +394,7 @@ Word addresses. Registers are in the core domain unless noted. Staged registers 
    * - 0x0000
      - ID
      - RO
-     - [31:16] 0x4642, [15:8] LANES, [7:0] revision: 0x01 in releases 1.0 and 1.1, 0x02 in releases 1.2 and 2.0
+     - [31:16] 0x4642, [15:8] LANES, [7:0] revision: 0x01 in releases 1.0 and 1.1, 0x02 in releases 1.2, 1.3 and 2.0
    * - 0x0001
      - STATUS
      - RO, W1C
@@ -507,9 +507,9 @@ These maps are not visible at the ports. They are given for debug and for the mo
 Resets
 ------
 
-rst_n and ring_rst_n are independent. Each is asserted asynchronously and released through a two-flop synchronizer on its own clock.
+rst_n and ring_rst_n are independent. Each is asserted asynchronously and released through a two-flop synchronizer on its own clock. The tap and coefficient memories and the memory request register take rst_n only at rising edges of clk, through a three-flop synchronizer, so that a reset never cuts a memory cycle. At power-up both resets must be asserted together for at least three clk cycles with clk running, which clears the memory request register.
 
-While rst_n is asserted the core domain is held: s_axis_tready and m_axis_tvalid are low, beats in flight are lost, the registers return to zero and every stream is off. A ring access to a core register or memory then completes with status 2, an unmapped address still answers 3, and NODE_STATUS[0] is set. Registers answer normally during the clear that follows the release. After release the memories are cleared as described under Sample intake, and then the intake accepts beats. The tap and coefficient memories keep their contents. The host must reload the staged registers and apply them, and it can re-arm the burst by NEXT_SYMBOL with load set, so that the symbol index and with it the rotation, sync and pilot positions are right again from the applied symbol onwards.
+While rst_n is asserted the core domain is held: s_axis_tready and m_axis_tvalid are low, beats in flight are lost, the registers return to zero and every stream is off. A ring access to a core register or memory then completes with status 2, an unmapped address still answers 3, and NODE_STATUS[0] is set. Registers answer normally during the clear that follows the release. After release the memories are cleared as described under Sample intake, and then the intake accepts beats. The tap and coefficient memories keep their contents. A memory access that was accepted into the request register before the reset is kept there and carried out after the release, so a write answered with status 0 always lands. The host must reload the staged registers and apply them, and it can re-arm the burst by NEXT_SYMBOL with load set, so that the symbol index and with it the rotation, sync and pilot positions are right again from the applied symbol onwards.
 
 While ring_rst_n is asserted the node takes no frame and ring_out_frame is low. The core keeps running, and its registers are unchanged. The node leaves reset on the second rising edge of ring_clk after the release. It takes a frame only after it has seen ring_in_frame low on a rising edge since then, so a frame whose first byte arrives before the fourth rising edge after the release is ignored. Likewise the core leaves reset on the second rising edge of clk after rst_n is released, and the intake then accepts beats once the clear is done.
 

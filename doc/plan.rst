@@ -37,8 +37,8 @@ Structure
      - fbrx_ring, fbrx_regs
      - 25 MHz node, request and acknowledge crossing, configuration registers in the core domain
    * - wrappers
-     - fbrx_sram_*, fbrx_clock_gate, fbrx_sync, fbrx_reset_sync
-     - kit SRAMs, sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer
+     - fbrx_sram_*, fbrx_clock_gate, fbrx_sync, fbrx_reset_sync, fbrx_reset_sample
+     - kit SRAMs, sg13g2_slgcp_1, two-flop synchronizer, reset synchronizer, reset sampled on clk
 
 The architecture allows three or four lanes. The requirements estimated about 33,000 cells for the four-lane plan, and the lane count was chosen as the one whose first synthesis comes nearest that estimate. Three lanes gave 46,975 logic cells and four gave 57,750, so LANES is 3 and the block has 24 streams and six SRAMs (runs, Lane count from the first synthesis). The planned size is therefore about 47,000 logic cells. The specification sets a ceiling of 66,000 cells, within which synthesis settings may move the count.
 
@@ -118,7 +118,7 @@ Clocks and resets
      - 40 ns, asynchronous to clk
      - 40 ns
 
-The two clocks meet only in the ring crossing, a four-phase request and acknowledge handshake through fbrx_sync with held data on both sides. rst_n resets the core domain and ring_rst_n the ring domain, each through its own fbrx_reset_sync. In test mode the reset synchronizers pass the raw reset and every clock gate is held open. The core reset synchronizer is placed at the middle of the core's registers, because it drives the reset tree of the whole core and shares a clock leaf with them.
+The two clocks meet only in the ring crossing, a four-phase request and acknowledge handshake through fbrx_sync with held data on both sides. rst_n resets the core domain and ring_rst_n the ring domain, each through its own fbrx_reset_sync. The registers that drive the tap and coefficient macro pins, and the sequencer's coefficient request and the freeze ahead of them, take rst_n instead through fbrx_reset_sample, a three-flop chain without a clear, so they change only at clk edges and a reset never cuts a memory cycle. Three stages release them no earlier than the rest of the core. The memory request register survives a core reset, so that an accepted write still lands, and it is cleared only when a second chain, which samples ring_rst_n on clk, also shows a reset, as at power-up. Clock gates are open during reset, except those of the held words on both sides of the crossing, which load only on an access. In test mode the reset synchronizers pass the raw reset and every clock gate is held open. The core reset synchronizer is placed at the middle of the core's registers, because it drives the reset tree of the whole core and shares a clock leaf with them.
 
 Core skew is at most 0.6 ns, because the lanes run in lockstep over the full length of the block (Requirements, Targets). clk enters on the east edge, about 1.9 mm from the middle of its registers, and is distributed in three parts:
 

@@ -3,6 +3,7 @@
   "files": [
     "build/fbrx4/rtl/fbrx_sync.sv",
     "build/fbrx4/rtl/fbrx_reset_sync.sv",
+    "build/fbrx4/rtl/fbrx_reset_sample.sv",
     "build/fbrx4/rtl/fbrx_clock_gate.sv",
     "build/fbrx4/rtl/fbrx_sram_1024x64.sv",
     "build/fbrx4/rtl/fbrx_sram_1024x32.sv",
@@ -81,9 +82,9 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "fbrx4/config.mk",
     "sdc": [
-      "constraints/fbrx_func.sdc"
+      "constraints/1.3/fbrx_func.sdc"
     ]
   },
   "goal": {

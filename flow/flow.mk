@@ -15,7 +15,10 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/fbrx/base
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/fbrx/base
 STAMPS = $(FLOW_WORK)/stamps
 STAGE = flow/stage.sh
-SDC_FILES = constraints/fbrx_func.sdc constraints/fbrx_shift.sdc constraints/fbrx_crossings.sdc
+# releases 1.3 and 2.0 read their own copies of the constraints
+CONSTRAINTS ?= constraints
+export FBRX_CONSTRAINTS = $(CONSTRAINTS)
+SDC_FILES = $(CONSTRAINTS)/fbrx_func.sdc $(CONSTRAINTS)/fbrx_shift.sdc $(CONSTRAINTS)/fbrx_crossings.sdc
 CHECK_FLOORPLAN = openroad -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
 SYNTH_INPUTS = $(FBRX_RTL_FILES) $(FLOW_SETTINGS) flow/canonicalize.tcl
@@ -37,7 +40,7 @@ synth:
 # The constraints are copied anew, so that a change to them redoes the floorplan without synthesis.
 floorplan: synth
 	@$(STAGE) $(STAMPS)/floorplan.sum $(FLOORPLAN_INPUTS) -- \
-	    sh -c 'cp constraints/fbrx_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan'
+	    sh -c 'cp $(CONSTRAINTS)/fbrx_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan'
 
 place: floorplan
 	@$(STAGE) $(STAMPS)/place.sum $(PLACE_INPUTS) -- \

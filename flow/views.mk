@@ -12,7 +12,7 @@ VIEWS_MODELS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_MODES:%=$(corner)_%))
 VIEWS_SPEF = $(VIEWS_CORNERS:%=$(VIEWS)/fbrx_%.spef) $(VIEWS_CORNERS:%=$(VIEWS_WORK)/fbrx_%.spef)
 VIEWS_GEOMETRY = $(VIEWS)/fbrx.lef $(VIEWS)/fbrx.v $(VIEWS_SPEF) $(VIEWS_WORK)/fbrx.odb
 VIEWS_FILES = $(VIEWS)/fbrx.gds $(VIEWS_GEOMETRY) $(VIEWS_MODELS:%=$(VIEWS)/fbrx_%.lib) $(VIEWS_MODES:%=$(VIEWS)/fbrx_%.sdc)
-VIEWS_CONSTRAINTS = $(VIEWS_MODES:%=constraints/fbrx_%.sdc) constraints/fbrx_crossings.sdc
+VIEWS_CONSTRAINTS = $(VIEWS_MODES:%=$(CONSTRAINTS)/fbrx_%.sdc) $(CONSTRAINTS)/fbrx_crossings.sdc
 
 # A session's log is shown when it fails, and its partial output is removed.
 views_run = $(1) > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -20 $(VIEWS_WORK)/$(2).log; rm -f $(3); exit 1; }

@@ -33,7 +33,8 @@ foreach {corner cells memories} {
 unset -nocomplain ::env(FBRX_SCAN_FREE)
 set ::clock_tree_built 1
 cd $repository
-read_sdc constraints/fbrx_$mode.sdc
+set constraints [expr {[info exists ::env(FBRX_CONSTRAINTS)] ? $::env(FBRX_CONSTRAINTS) : "constraints"}]
+read_sdc $constraints/fbrx_$mode.sdc
 
 # reference registers that the helper chose
 set reference {}
@@ -59,7 +60,7 @@ proc lines_of {path} {
 }
 
 set copy {}
-foreach line [lines_of constraints/fbrx_$mode.sdc] {
+foreach line [lines_of $constraints/fbrx_$mode.sdc] {
     if {[regexp {^source /opt/signoff/sdc\.tcl$} $line]} {
         continue
     }
@@ -74,7 +75,7 @@ foreach line [lines_of constraints/fbrx_$mode.sdc] {
         set line "$head\[list -clock $clock -reference_pin \[get_pins {[dict get $reference $clock]}\]\]"
     }
     if {[regexp {at_mean_arrival|mean_clock_arrival|^\s*source } $line]} {
-        error "constraints/fbrx_$mode.sdc: no rule to copy '$line'"
+        error "$constraints/fbrx_$mode.sdc: no rule to copy '$line'"
     }
     lappend copy $line
 }

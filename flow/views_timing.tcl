@@ -95,12 +95,13 @@ puts "parasitics: every loaded driver annotated from fbrx_$corner.spef"
 
 # constraints without drivers and loads
 # write_timing_model would count the clock port's driving cell into every arc, so the model is written from a copy without it.
-set file [open $repository/constraints/fbrx_$mode.sdc]
+set constraints [expr {[info exists ::env(FBRX_CONSTRAINTS)] ? $::env(FBRX_CONSTRAINTS) : "constraints"}]
+set file [open $repository/$constraints/fbrx_$mode.sdc]
 set lines [split [read $file] \n]
 close $file
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_(driving_cell|load)\s}]
 if {[llength $kept] == [llength $lines]} {
-    error "constraints/fbrx_$mode.sdc has no set_driving_cell or set_load to take out"
+    error "$constraints/fbrx_$mode.sdc has no set_driving_cell or set_load to take out"
 }
 set model_sdc $work/fbrx_${mode}_model_$corner.sdc
 set file [open $model_sdc w]
@@ -111,12 +112,12 @@ close $file
 set derates {}
 foreach line [lsearch -all -inline -regexp $kept {^\s*set_timing_derate\s}] {
     if {![regexp {^\s*set_timing_derate\s+-(early|late)\s+([\d.]+)\s*$} $line -> side factor]} {
-        error "constraints/fbrx_$mode.sdc: no rule to carry '$line' into the model"
+        error "$constraints/fbrx_$mode.sdc: no rule to carry '$line' into the model"
     }
     dict set derates $side $factor
 }
 if {[lsort [dict keys $derates]] ne {early late}} {
-    error "constraints/fbrx_$mode.sdc sets no early and late derate"
+    error "$constraints/fbrx_$mode.sdc sets no early and late derate"
 }
 
 # clk and ring_clk are asynchronous, and every path query repeats that they have no common period

@@ -87,7 +87,8 @@ proc load_design {check limit {corner slow_1p08V_125C}} {
     # post-tree constraints, read from the repository root because they source their neighbours by relative path
     set ::clock_tree_built 1
     cd $::repository
-    read_sdc constraints/fbrx_func.sdc
+    set constraints [expr {[info exists ::env(FBRX_CONSTRAINTS)] ? $::env(FBRX_CONSTRAINTS) : "constraints"}]
+    read_sdc $constraints/fbrx_func.sdc
     set_propagated_clock [all_clocks]
     if {$spef ne ""} {
         read_spef $spef

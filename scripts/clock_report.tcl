@@ -102,7 +102,8 @@ proc load_corner {corner} {
     # post-tree constraints
     set ::clock_tree_built 1
     cd $::repository
-    read_sdc constraints/fbrx_func.sdc
+    set constraints [expr {[info exists ::env(FBRX_CONSTRAINTS)] ? $::env(FBRX_CONSTRAINTS) : "constraints"}]
+    read_sdc $constraints/fbrx_func.sdc
     set_propagated_clock [all_clocks]
     puts "corner $corner: standard cells $cell_corner, SRAMs $sram_corner ([llength $sram_liberties] Liberty files)"
     if {$::spef ne ""} {

@@ -44,7 +44,8 @@ def main():
         text = re.sub(r"^\s*property\b.*?^\s*endproperty\b", "", text, flags=re.MULTILINE | re.DOTALL)
         text = re.sub(r"^\s*assert\s+property\b.*?;\s*$", "", text, flags=re.MULTILINE)
 
-        target = copy / source.relative_to(ROOT)
+        # every level's sources are copied to rtl/, so that one bad-input patch serves them all
+        target = copy / "rtl" / source.name
         target.parent.mkdir(parents=True, exist_ok=True)
         target.write_text(text)
         files.append(target)

@@ -10,11 +10,11 @@ gds = "build/flow4/results/ihp-sg13g2/fbrx/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fbrx_func.sdc"]
+sdc = ["constraints/1.3/fbrx_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fbrx_shift.sdc"]
+sdc = ["constraints/1.3/fbrx_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -52,6 +52,21 @@ reason = "handshake request and acknowledge and the core reset flag, each throug
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_memory_reset.*"]
+modes = ["func"]
+stages = 3
+reason = "the registers at the tap and coefficient macro pins and the memory request take the core reset only through this chain without a clear, at clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_memory_reset.*"]
+modes = ["func"]
+reason = "the memory request is cleared at clk edges when this chain and the core's show both resets, as at power-up"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, asserted at once and released through fbrx_reset_sync"
@@ -59,12 +74,12 @@ reason = "asynchronous reset inputs, asserted at once and released through fbrx_
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.cross_write", "u_ring.cross_address", "u_ring.cross_wdata"]
-reason = "held request words, stable while the request is high and copied by the core on the synchronized request edge"
+reason = "held request words, loaded only by a frame and stable while the request is high, copied by the core on the synchronized request edge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cross_status", "u_regs.cross_rdata"]
-reason = "held response words, stable while the acknowledge is high and captured by the ring side on the synchronized acknowledge"
+reason = "held response words, loaded only by an access and never by a reset, so they change only after the next request arrives; captured by the ring side on the synchronized acknowledge"
 
 [[allow]]
 what = "unread_input"
