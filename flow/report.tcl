@@ -17,11 +17,26 @@ proc read_mode {sdc} {
     estimate_parasitics -placement
 }
 
-# Inputs without a delay are left to the asynchronous reset exceptions.
+# Inputs without a delay are left to the asynchronous reset exceptions. check_timing counts an endpoint that only the
+# reset ports reach as unconstrained, although their set_max_delay times it, so such an endpoint must have that path.
 proc check_constraints {mode} {
-    set errors [sta::check_timing_cmd 0 1 1 1 1 1 1]
-    foreach error $errors {
-        fail "$mode: [lindex $error 0] [lrange $error 1 5]"
+    set resets [get_ports {rst_n ring_rst_n}]
+    foreach error [sta::check_timing_cmd 0 1 1 1 1 1 1] {
+        set left {}
+        foreach name [lrange $error 1 end] {
+            set paths {}
+            if {[string match "*unconstrained endpoints*" [lindex $error 0]] && ![catch {sta::find_pin $name} pin] && $pin ne ""} {
+                set paths [find_timing_paths -from $resets -to $pin -path_delay max]
+            }
+            if {[llength $paths] == 0 || ![[lindex $paths 0] is_path_delay]} {
+                lappend left $name
+            }
+        }
+        if {[llength $left] || [llength $error] == 1} {
+            fail "$mode: [lindex $error 0] [lrange $left 0 4]"
+        } else {
+            puts "$mode: [llength [lrange $error 1 end]] endpoints reached only from the reset ports, each under its set_max_delay"
+        }
     }
 }
 

@@ -1,6 +1,6 @@
 # fbrx
 
-fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-station baseband chip. It takes the down-converted samples of 24 slot-aligned streams (12 carriers of up to 150 kHz, two diversity branches each), windows and folds them through the root-raised-cosine prototype, runs a direct DFT with a per-symbol rotation for each stream and symbol, replaces the sync and pilot positions by channel samples, and sends the subcarrier results and the burst estimates of frequency offset and timing to the equalizer. It is one flat IHP SG13G2 block at 103 MHz with three lanes, six SRAMs and about 47,000 logic cells, written in SystemVerilog and implemented with OpenROAD-flow-scripts and the project's own Tcl. Release 2.0 adds fbrx4, the four-lane configuration of the same design for a sector with all 16 carriers: 32 streams, seven SRAMs and about 58,000 logic cells, built as a second block from the same sources.
+fbrx is a filter-bank multicarrier receive demodulator slice for a TEDS base-station baseband chip. It takes the down-converted samples of 24 slot-aligned streams (12 carriers of up to 150 kHz, two diversity branches each), windows and folds them through the root-raised-cosine prototype, runs a direct DFT with a per-symbol rotation for each stream and symbol, replaces the sync and pilot positions by channel samples, and sends the subcarrier results and the burst estimates of frequency offset and timing to the equalizer. It is one flat IHP SG13G2 block at 103 MHz with three lanes, six SRAMs and about 47,000 logic cells, written in SystemVerilog and implemented with OpenROAD-flow-scripts and the project's own Tcl. Release 1.3 mends the memory request path and the core reset and is laid out anew. Release 2.0 adds fbrx4, the four-lane configuration of the same design for a sector with all 16 carriers: 32 streams, seven SRAMs and about 58,000 logic cells, built as a second block from the same sources as 1.3.
 
 ![routed layout](doc/layout.png)
 
@@ -8,11 +8,16 @@ The picture shows the layout of release 1.2, the signed-off layout of release 1.
 
 **Status: release 1.2 (commit 2dee3a0) is released.** Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 as a functional ECO on the signed-off database of release 1.1 (runs, Release 1.2: saturation flag ECO). A clean checkout of 2dee3a0 ran make eco-signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14 in 1 h 1 min, on a build folder that held only the stages and results of 1.1's release run: make kept every stage of 1.1 by its content stamp and rebuilt every stage of 1.2. The sign-off command gave SIGNOFF PASS on signoff/fbrx_eco.toml with the release bars (31 checks, the record check against the fbrx_eco rows of runs/signoff.csv among them), every own check passed, and the views were built, checked, within 0.010 ns of flat timing and equal to 1.1's abstract. The fbrx_eco rows come from make eco-signoff SIGNOFF_RECORD=--record on a6a5e53, which ran the kit's extra DRC rules too (5,321 s) and built the same database byte for byte. One rule of the plan is missed: 438 clock pins of 1.1 on leaves the patch did not touch read up to 1.5 ps slower (Open items). Release 1.1 is commit 54bc9a4. A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
 
-## Release 2.0: fbrx4 (in progress)
+## Release 1.3: memory request and reset mend (in progress)
+
+Release 1.3 mends four faults of release 1.2 against the interface specification (runs, Release 1.3: memory request and reset mend). A deferred memory read made while symbols were processed could return a word of the other memory. A memory write answered done was lost when a core reset came before it reached the memory. An access cut off by a core reset could be answered done with words rebuilt from the reset state. A core reset could cut a tap or coefficient memory write, since the registers at the macro pins were cleared asynchronously while the macro clock ran. The mend is fbrx13/rtl.patch on release 1.2's patched sources, with tests of the first three faults in the ringstall, rearm and resets runs (fbrx13/tb.patch, fbrx13/model.patch), each seen failing on 1.2's RTL and passing on 1.3's. The fourth shows in the crossing check of the sign-off command, where rst_n reaches the memory side only through the three-flop chain u_memory_reset. Level fbrx13 lays the block out anew from synthesis on the outline and pin order of 1.1 (make signoff13), with the constraints in constraints/1.3.
+
+**Status: not signed off yet.**
+
 
 ![fbrx4 routed layout](doc/fbrx4_layout.png)
 
-fbrx4 is the function of release 1.2 with LANES = 4: 32 streams, four banks along the south edge with a lane above each, the tap and coefficient memories on the north edge between lanes 1 and 2, and the pilot memory and the control region at the west end (Specification, Release 2.0: fbrx4). Its sources are release 1.2's patched copies with the patches in fbrx4/ applied, so rtl/, tb/ and the flow scripts of 1.x are unchanged and make signoff and make eco-signoff still rebuild releases 1.1 and 1.2. Every flow, check and view target builds fbrx4 with LEVEL=fbrx4, and make signoff4 runs the whole of it. For the chip team it is a second block: a new outline of 4,218.24 x 1,054.62 um, 32 streams, seven SRAMs, and the ports, pin names and pin order of fbrx.
+fbrx4 is the function of release 1.3 with LANES = 4: 32 streams, four banks along the south edge with a lane above each, the tap and coefficient memories on the north edge between lanes 1 and 2, and the pilot memory and the control region at the west end (Specification, Release 2.0: fbrx4). Its sources are release 1.3's patched copies with the patches in fbrx4/ applied, so rtl/, tb/ and the stage inputs of 1.1 and 1.2 are unchanged and make signoff and make eco-signoff still rebuild releases 1.1 and 1.2. Every flow, check and view target builds fbrx4 with LEVEL=fbrx4, and make signoff4 runs the whole of it. For the chip team it is a second block: a new outline of 4,218.24 x 1,054.62 um, 32 streams, seven SRAMs, and the ports, pin names and pin order of fbrx.
 
 **Status: not signed off yet.** The first full pass (runs, fbrx4: first full pass) built the layout and the ECO from the fixed outline. A whole run of the sign-off command on its ECO result passed every check that had ended (all but drc, goals, faults and record; drc with the kit's extra rule sets was still running), and the own checks, the clock report and the views with their comparison passed. No release run has been made.
 
@@ -118,7 +123,7 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 
 | command | what it does |
 |---|---|
-| `make ci` | what CI runs, for fbrx and fbrx4 side by side (logs in build/ci): model self-check, function checks (lock, design, bench, coverage, mutants; release 1.2's bench for fbrx), the flow through placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | what CI runs, for fbrx13 and fbrx4 side by side (logs in build/ci): function checks (lock, design, bench, coverage, mutants), fbrx4's model self-check, the four-state reset check, the flow through placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | the twelve bench runs on the RTL through `signoff` |
 | `make cases` | regenerates tests/cases from the model |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages; a stage is redone when the content of its inputs changes |
@@ -130,14 +135,18 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 | `make correlation` | the flow's setup estimate at global route against the extraction of the routed base layout, on the extraction's worst 200 endpoints |
 | `make views`, `make views-check-fails` | the hand-off views in build/views and their check failing on a bad copy |
 | `make views-compare`, `make views-compare-fails` | the timing models against flat timing of the netlist with its parasitics, port by port, and the nominal model failing that comparison |
-| `make signoff` | the layout, the ECO, the whole sign-off run on the ECO's result, the own checks, the clock report and the hand-off views with their comparison; `SIGNOFF_RECORD=--record` renews runs/signoff.csv, and `SIGNOFF_RELEASE=--release` holds the run to the release bars |
+| `make signoff` | the layout, the ECO, and side by side the whole sign-off run on the ECO's result, the own checks with the clock report, and the hand-off views with their comparison (logs in build/signoff-logs/LEVEL); `SIGNOFF_RECORD=--record` renews runs/signoff.csv, and `SIGNOFF_RELEASE=--release` holds the run to the release bars |
 | `make patched` | applies the patches of release 1.2 in eco/ to copies of the RTL, bench and model in build/patched, and writes the patched cases |
 | `make eco-bench` | the twelve bench runs of release 1.2 on the patched RTL through `signoff` |
 | `make flag-eco` | the ECO of release 1.2 on the signed-off database of 1.1 (variant flag): synthesis of the patched RTL, the functional patch (eco/cones.py), placement in free sites with every 1.1 cell locked, clock leaves, scan, incremental routing, and the [frozen] table from its log |
 | `make flag-attempt-space`, `make flag-attempt-hold`, `make flag-attempt-trim`, `make hold-check` | the three attempts at that rule, as ECO variants flagspace, flaghold and flagtrim beside release 1.2, and the router's checker on 1.1 with its clock nets as they are, held, and held with trimmed rectangles |
 | `make clock-pin-compare`, `make leaf-coupling` | every clock pin of 1.1 against 1.2 (fails while any pin on an untouched leaf is slower; `make clock-pin-compare-self` shows it passing on 1.1 against itself and failing on a garbled dump), and the cause on each leaf with a slower pin |
 | `make eco-signoff` | release 1.2: the ECO, the whole sign-off run of signoff/fbrx_eco.toml, the own checks and the clock report on the ECO's database, and the views in build/views-flag with their check, their comparison against flat timing and the abstract against 1.1's (`make abstract-compare`); takes `SIGNOFF_RECORD` and `SIGNOFF_RELEASE` like make signoff |
-| `make fbrx4-sources` | release 2.0: fbrx4's sources in build/fbrx4, release 1.2's patched copies with the patches in fbrx4/ applied, and the cases the model writes for four lanes |
+| `make fbrx13-sources` | release 1.3: its sources in build/fbrx13, release 1.2's patched copies with the patches in fbrx13/ applied, and the cases of the patched model |
+| `make bench13`, `make function13` | release 1.3's twelve bench runs, and the bench with coverage and mutants, through `signoff` on signoff/fbrx13.toml |
+| `make LEVEL=fbrx13 TARGET` | any flow, check, report or view target for release 1.3, in build/flow13, build/checks13 and build/views13 |
+| `make signoff13` | release 1.3's layout, ECO, whole sign-off run, own checks, clock report and views with their comparison, as make signoff; takes `SIGNOFF_RECORD` and `SIGNOFF_RELEASE` |
+| `make fbrx4-sources` | release 2.0: fbrx4's sources in build/fbrx4, release 1.3's patched copies with the patches in fbrx4/ applied, and the cases the model writes for four lanes |
 | `make model-check4`, `make bench4`, `make function4` | fbrx4's model self-check at four lanes, its twelve bench runs, and the bench with coverage and mutants, through `signoff` on signoff/fbrx4.toml |
 | `make LEVEL=fbrx4 TARGET` | any flow, check, report or view target above for fbrx4, in build/flow4, build/checks4 and build/views4 (for example `make place LEVEL=fbrx4`, `make checks LEVEL=fbrx4`) |
 | `make signoff4` | fbrx4's layout, ECO, whole sign-off run, own checks, clock report and views with their comparison, as make signoff for fbrx; takes `SIGNOFF_RECORD` and `SIGNOFF_RELEASE` |
@@ -166,8 +175,10 @@ make views writes them into build/views (Integration notes, Hand-off views):
 | model/ | the bit-exact reference model, its self-check and the case generator |
 | tb/ | the self-checking top-level testbench |
 | tests/cases/ | generated test cases, and bad inputs of the own checks |
-| constraints/ | the SDC of the func and shift modes |
+| constraints/ | the SDC of the func and shift modes of releases 1.0 to 1.2, and in constraints/1.3 those of releases 1.3 and 2.0 |
 | flow/ | ORFS settings, the project's hooks, the clock distribution, the ECO and the hand-off views |
+| eco/ | release 1.2: the patches of the saturation flag, which 1.3 and 2.0 build on, and the ECO on 1.1's database with its attempts and comparisons (make flag-eco and the targets after it), which the layouts of 1.3 and 2.0 do not use. These run at the release commit 2dee3a0 and, with the files of 1.1 unchanged, at this commit too, outside CI |
+| fbrx13/ | release 1.3: the patches of the mend and its tests, its settings and make targets |
 | fbrx4/ | release 2.0: the patches that make fbrx4's sources, its settings, outline and make targets |
 | scripts/ | the project's own checks and the clock report |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
