@@ -35,3 +35,35 @@ function13: fbrx13-sources
 # layout, ECO, the whole sign-off, the own checks, the clock report and the views of release 1.3
 signoff13:
 	@$(MAKE) --no-print-directory signoff LEVEL=fbrx13
+
+# Release 1.3 keeps the outline, TopMetal1 straps, and the edge and layer of every pin of release 1.1. Its pins are
+# placed against its own cell placement, so their places along the edges are reported. Pins are final after
+# placement, so release 1.1's placement is built for the comparison.
+PIN_COMPARE_WORK = build/checks13/pins
+PIN_DUMP = timeout 600 openroad -no_splash -exit scripts/pin_dump.tcl > /dev/null
+FBRX11_PLACED = build/flow/results/ihp-sg13g2/fbrx/base/3_place.odb
+
+.PHONY: pin-compare pin-compare-fails fbrx11-place
+
+fbrx11-place:
+	@$(MAKE) --no-print-directory place LEVEL=fbrx
+
+define pin_compare
+	@mkdir -p $(PIN_COMPARE_WORK)
+	@CHECK_DB=$(FBRX11_PLACED) CHECK_OUT=$(PIN_COMPARE_WORK)/fbrx11.txt $(PIN_DUMP)
+	@CHECK_DB=$(1) CHECK_OUT=$(PIN_COMPARE_WORK)/$(2).txt $(PIN_DUMP)
+	python3 -B scripts/pin_compare.py $(PIN_COMPARE_WORK)/fbrx11.txt $(PIN_COMPARE_WORK)/$(2).txt
+endef
+
+pin-compare: fbrx11-place
+	$(call pin_compare,build/flow13/results/ihp-sg13g2/fbrx/eco/6_final.odb,fbrx13)
+
+# fbrx4's outline and straps must fail the comparison
+pin-compare-fails: fbrx11-place
+	@mkdir -p $(PIN_COMPARE_WORK)
+	@CHECK_DB=$(FBRX11_PLACED) CHECK_OUT=$(PIN_COMPARE_WORK)/fbrx11.txt $(PIN_DUMP)
+	@CHECK_DB=build/flow4/results/ihp-sg13g2/fbrx/base/3_place.odb CHECK_OUT=$(PIN_COMPARE_WORK)/fbrx4.txt $(PIN_DUMP)
+	@python3 -B scripts/pin_compare.py $(PIN_COMPARE_WORK)/fbrx11.txt $(PIN_COMPARE_WORK)/fbrx4.txt > $(PIN_COMPARE_WORK)/fails.log; \
+	    status=$$?; tail -n 2 $(PIN_COMPARE_WORK)/fails.log; \
+	    test $$status -ne 0 && grep -q "^CHECK pin_compare [0-9]* 0 FAIL" $(PIN_COMPARE_WORK)/fails.log && \
+	    echo "pin_compare fails on fbrx4's layout, as it must"
