@@ -5,6 +5,13 @@ The chip has two fbrx slices, one for each sector. Each slice takes the samples 
 
 Figures marked 1.2 were measured on the ECO database of release 1.2 (commit 2dee3a0) by make eco-signoff SIGNOFF_RECORD=--record on a6a5e53; the release run of 2dee3a0 built the same database byte for byte and its record check found the same sign-off figures (runs, Release 1.2: saturation flag ECO). Figures marked 1.1 were measured on the signed-off layout of release 1.1: the routed database after the scripted ECO, built by the release run of 1.1 from a clean checkout with an empty build folder (runs, Release 1.1: clock power recovery). Figures marked route-5 were measured on the layout of release 1.0 (Sign-off of route-5, Release 1.0) and were not measured again later. Every figure must be measured again on any later layout.
 
+Release 1.3
+-----------
+
+Release 1.3 mends the memory request path and the core reset (interface specification, Resets). The register map and the ID are those of 1.2, with revision 0x02. A deferred memory read returns the addressed word while symbols are processed, a memory write answered 0 lands even when a core reset follows, and an access cut off by a core reset answers status 2 or its own outcome. At power-up both resets must be asserted together for at least three clk cycles with clk running (Start-up).
+
+The block was laid out anew from synthesis on the outline of 1.1. The die, core, TopMetal1 straps and the edge and layer of every pin equal 1.1's, but the place stage places the pins against the new cell placement, so 113 of the 155 signal pins sit up to 174.72 um from their places in 1.1, in another order on the north, south and east edges (make pin-compare). The chip's routing to the block must be redone. The netlist, parasitics, GDS, timing models, insertion delays, antenna figures and power are new. Figures marked 1.3 come from make signoff13 SIGNOFF_RECORD=--record on the checkout of ab796a3 (runs, Release 1.3: memory request and reset mend).
+
 Release 1.2
 -----------
 

@@ -340,3 +340,30 @@ Every run that decided something has a record in this folder. Slack is at the sl
      - 0
      - 1,159,376
      - fbrx4: first full pass
+   * - fbrx13 pass-1 at global route (make eco LEVEL=fbrx13)
+     - global route
+     - +0.515
+     - 0
+     - +0.078
+     - 0
+     -
+     -
+     - Release 1.3: memory request and reset mend
+   * - fbrx13 pass-1, routed base (flow extraction)
+     - GDS
+     - +0.906
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 948,726
+     - Release 1.3: memory request and reset mend
+   * - fbrx13 pass-1 ECO, make signoff13 with --record
+     - GDS
+     - +0.812
+     - 0
+     - +0.057
+     - 0
+     - 0
+     -
+     - Release 1.3: memory request and reset mend

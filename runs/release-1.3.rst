@@ -25,3 +25,58 @@ Faults and mend
    * - An asynchronous core reset can cut a tap or coefficient memory write in half.
      - The registers at the macro pins were cleared asynchronously while A_CLK ran, so the clear could reach the pins inside the setup and hold window of an edge.
      - Those registers, the freeze that gates their clocks, the request issue state, the sequencer's coefficient request and the access strobe take rst_n through fbrx_reset_sample, a three-flop chain without a clear, and so change only at clk edges. The three stages release them no earlier than the rest of the core.
+
+Layout of fbrx13
+----------------
+
+make eco LEVEL=fbrx13 ran the flow of release 1.1 unchanged from synthesis to the scripted ECO (8 threads, 00:31 to 02:25 UTC beside the fbrx4 run and CI, on the checkout of 5c6234b's RTL). Synthesis gave 51,226 cells, 47,335 logic cells without ABC buffers and ties, and 757,204 um2, against 754,177 um2 for the outline of 1.1, so the starting utilization is 53.10% (target 53% within 1%). The clock distribution is that of 1.1: 8 taps from 552.8 to 3,104.3 um, 11 trunk and H-tree buffers, 46 clock gate copies, 41 buffer copies that split clock nets over the fanout limit, and 666 hold buffers after the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage (slow corner setup, fast corner hold)
+     - setup (ns)
+     - hold (ns)
+     - other
+   * - global route, after the route stage's repair
+     - +0.515
+     - +0.078
+     - 0 overflow, 3,794,731 um
+   * - detailed route
+     -
+     -
+     - 0 violations, 36 min
+   * - routed base, flow extraction
+     - +0.906
+     - +0.067
+     - 60,241 cells, 948,726 um2
+   * - ECO, its own extraction before and after
+     - +0.812
+     - +0.055
+     - 1 fanout buffer, 0 sized, 0 hold buffers
+
+The base layout met setup and hold before the ECO, which only split one net over the fanout limit and left 60,243 cells.
+
+Fault 4 on the netlist
+----------------------
+
+In the synthesized netlist the registers of u_coef at the macro pins (taps_enable, taps_write, taps_address, twiddles_enable, twiddles_write, twiddles_address, write_data), frozen, request_busy and request_answered are sg13g2_dfrbpq_1 cells whose RESET_B comes from a tie cell, with the reset folded into D (Yosys $_SDFF_ and $_SDFFE_ cells). The crossing check of the sign-off command lists every path from a reset port:
+
+::
+
+    func  ring_rst_n  asynchronous  u_ring_memory_reset.stage[0]  clk       reset/ring_rst_n
+    func  ring_rst_n  asynchronous  u_ring_reset.meta             ring_clk  reset/rst_n#2
+    func  ring_rst_n  asynchronous  u_ring_reset.stable           ring_clk  reset/rst_n#2
+    func  rst_n       asynchronous  u_core_reset.meta             clk       reset/rst_n#2
+    func  rst_n       asynchronous  u_core_reset.stable           clk       reset/rst_n#2
+    func  rst_n       asynchronous  u_memory_reset.stage[0]       clk       reset/rst_n
+
+so rst_n reaches the memory side only through the three stages of u_memory_reset, which the check holds to the structure of a synchronizer (each stage feeds only the next).
+
+OpenSTA's check_timing counts the D pins of the two new first stages as unconstrained, although the set_max_delay of 9.708 ns from the reset ports times them (+8.95 ns at placement). make ci failed on this in flow-report on 5c6234b. The report now requires that path delay for each such endpoint, and fails on both pins when the set_max_delay is taken out of a copy of the constraints.
+
+Pins
+----
+
+make pin-compare holds the ECO result against the placement of release 1.1, where the pins are final. The die, core, the 100 TopMetal1 strap shapes and the edge and layer of each of the 155 signal pins are the same. The place stage places the pins again against the cells in their edge regions, so 113 pins sit up to 174.72 um from their places in 1.1, and their order along the north, south and east edges differs. make pin-compare-fails shows the check failing on fbrx4's placement.

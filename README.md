@@ -10,9 +10,27 @@ The picture shows the layout of release 1.2, the signed-off layout of release 1.
 
 ## Release 1.3: memory request and reset mend (in progress)
 
-Release 1.3 mends four faults of release 1.2 against the interface specification (runs, Release 1.3: memory request and reset mend). A deferred memory read made while symbols were processed could return a word of the other memory. A memory write answered done was lost when a core reset came before it reached the memory. An access cut off by a core reset could be answered done with words rebuilt from the reset state. A core reset could cut a tap or coefficient memory write, since the registers at the macro pins were cleared asynchronously while the macro clock ran. The mend is fbrx13/rtl.patch on release 1.2's patched sources, with tests of the first three faults in the ringstall, rearm and resets runs (fbrx13/tb.patch, fbrx13/model.patch), each seen failing on 1.2's RTL and passing on 1.3's. The fourth shows in the crossing check of the sign-off command, where rst_n reaches the memory side only through the three-flop chain u_memory_reset. Level fbrx13 lays the block out anew from synthesis on the outline and pin order of 1.1 (make signoff13), with the constraints in constraints/1.3.
+Release 1.3 mends four faults of release 1.2 against the interface specification (runs, Release 1.3: memory request and reset mend). A deferred memory read made while symbols were processed could return a word of the other memory. A memory write answered done was lost when a core reset came before it reached the memory. An access cut off by a core reset could be answered done with words rebuilt from the reset state. A core reset could cut a tap or coefficient memory write, since the registers at the macro pins were cleared asynchronously while the macro clock ran. The mend is fbrx13/rtl.patch on release 1.2's patched sources, with tests of the first three faults in the ringstall, rearm and resets runs (fbrx13/tb.patch, fbrx13/model.patch), each seen failing on 1.2's RTL and passing on 1.3's. The fourth shows in the crossing check of the sign-off command, where rst_n reaches the memory side only through the three-flop chain u_memory_reset. Level fbrx13 lays the block out anew from synthesis on the outline of 1.1 (make signoff13), with the constraints in constraints/1.3.
 
-**Status: not signed off yet.**
+**Status: signed off by a whole --record run, not released.** make eco LEVEL=fbrx13 built the layout from an empty build folder, and make signoff13 SIGNOFF_RECORD=--record SIGNOFF_JOBS=7 on the checkout of ab796a3, which kept every stage by its content stamp, gave SIGNOFF_VERDICT_13; the own checks, the clock report and the views with their comparison passed (runs, Release 1.3: memory request and reset mend). No release run has been made. For the chip team: the register map and ID are those of 1.2; at power-up both resets must be asserted together for three clk cycles; the outline, straps and the edge and layer of every pin are 1.1's, but 113 of the 155 signal pins moved along their edges by up to 174.72 um, so the chip's routing to the block must be redone; the netlist, parasitics, GDS and timing models are new.
+
+| target (Requirements) | limit | 1.3 | 1.2 |
+|---|---|---|---|
+| setup, func | 9.708 ns, slow corner | +0.812 ns (+2.645 typical, +3.165 fast), +8.553 ns in shift | +0.746 ns |
+| hold | 0 ns at every corner | +0.057 ns fast, +0.118 typical, +0.182 slow | +0.056 ns fast |
+| core skew | 0.6 ns | 0.484 ns (own script, slow corner) | 0.399 ns |
+| SRAM clock lag | 0.3 ns | 0.095 ns | 0.032 ns |
+| clock gating | at least 85% of flip-flops | 98.5% | 98.6% |
+| clock network power | 16 mW | 13.20 mW | 12.52 mW |
+| power | 45 mW goal | 41.98 mW at the typical corner in the workload (6.46 mW in the SRAMs) | 41.08 mW |
+| static IR drop | 3% per rail | 2.40 mV (0.20%) VDD, 0.87 mV VSS | 0.84, 0.81 mV |
+| throughput | 24,000 cycles | 20,951 at N = 48; 23,361 in the worst mix with its trailer | same |
+| starting utilization | 53% | 53.10% of the core at the synthesized area | 52.94% |
+| scan | every flip-flop on a chain | 6,529 of 6,529 shifted through the eight chains | 6,520 of 6,520 |
+| reset | no control output unknown after reset | none in 1,500 cycles | none |
+| cells | at most 66,000 | 47,335 logic cells at synthesis, 60,243 placed and routed without fill | 47,059 logic cells |
+| coverage, mutants | 90% lines and branches | 99.88% lines, 99.30% branches; 28 of 30 and 19 of 20 control mutants caught | 99.9%, 99.3% |
+| views | within 0.010 ns of flat timing | check passed, every port within 0.010 ns | same |
 
 
 ![fbrx4 routed layout](doc/fbrx4_layout.png)
@@ -146,6 +164,7 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 | `make bench13`, `make function13` | release 1.3's twelve bench runs, and the bench with coverage and mutants, through `signoff` on signoff/fbrx13.toml |
 | `make LEVEL=fbrx13 TARGET` | any flow, check, report or view target for release 1.3, in build/flow13, build/checks13 and build/views13 |
 | `make signoff13` | release 1.3's layout, ECO, whole sign-off run, own checks, clock report and views with their comparison, as make signoff; takes `SIGNOFF_RECORD` and `SIGNOFF_RELEASE` |
+| `make pin-compare`, `make pin-compare-fails` | release 1.3's outline, straps and pin edges against release 1.1's placement, with the pins that moved along their edges, and the check failing on fbrx4's placement |
 | `make fbrx4-sources` | release 2.0: fbrx4's sources in build/fbrx4, release 1.3's patched copies with the patches in fbrx4/ applied, and the cases the model writes for four lanes |
 | `make model-check4`, `make bench4`, `make function4` | fbrx4's model self-check at four lanes, its twelve bench runs, and the bench with coverage and mutants, through `signoff` on signoff/fbrx4.toml |
 | `make LEVEL=fbrx4 TARGET` | any flow, check, report or view target above for fbrx4, in build/flow4, build/checks4 and build/views4 (for example `make place LEVEL=fbrx4`, `make checks LEVEL=fbrx4`) |
