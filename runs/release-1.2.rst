@@ -313,7 +313,7 @@ The TopMetal1 straps are the shapes of the VDD and VSS pins, so they are equal t
 Release run
 -----------
 
-Release 1.2 is commit 2dee3a0. A clean clone of it at /work/rel11 ran make eco-signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14 from 04:38:31 to 05:39:31 UTC on 2026-12-23, 1 h 1 min in all, and exited 0. Its build folder held only what the release run of 1.1 (54bc9a4) had left in it, at the same checkout path: the stages of 1.1 with their content stamps, 1.1's views, own check results and sign-off logs. Nothing of 1.2 was in it.
+Release 1.2 is commit 2dee3a0. A clean clone of it in a separate folder ran make eco-signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14 from 04:38:31 to 05:39:31 UTC on 2026-12-23, 1 h 1 min in all, and exited 0. Its build folder held only what the release run of 1.1 (54bc9a4) had left in it, at the same checkout path: the stages of 1.1 with their content stamps, 1.1's views, own check results and sign-off logs. Nothing of 1.2 was in it.
 
 - make kept every stage of 1.1 by its stamp (synth, floorplan, place, cts, route, final, eco: "inputs unchanged, stage kept"), so the files that build 1.1 are unchanged since 54bc9a4.
 - It rebuilt every stage of 1.2: the patched copies and cases, the synthesis of the patched RTL, the functional patch, and the ECO with its report, GDS, [frozen] table and picture, in about 22 minutes. The [frozen] table it wrote equals the committed one (the checkout was clean after the run), and its DEF and netlist equal those of the --record run byte for byte, its extraction too apart from the header's date.
