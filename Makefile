@@ -67,10 +67,10 @@ signoff: eco
 	@mkdir -p $(SIGNOFF_LOGS)
 	@{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
 	    > $(SIGNOFF_LOGS)/signoff.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/signoff.status; } & \
-	{ { status=0; \
+	{ ( status=0; \
 	    $(MAKE) --no-print-directory checks CHECKS_ECO_REQUIRED=1 || status=1; \
 	    $(MAKE) --no-print-directory clock-report CHECKS_ECO_REQUIRED=1 || status=1; \
-	    exit $$status; } > $(SIGNOFF_LOGS)/checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/checks.status; } & \
+	    exit $$status ) > $(SIGNOFF_LOGS)/checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/checks.status; } & \
 	{ $(MAKE) --no-print-directory views views-compare VIEWS_VARIANT=eco \
 	    > $(SIGNOFF_LOGS)/views.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/views.status; } & \
 	wait; \

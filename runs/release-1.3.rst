@@ -80,3 +80,63 @@ Pins
 ----
 
 make pin-compare holds the ECO result against the placement of release 1.1, where the pins are final. The die, core, the 100 TopMetal1 strap shapes and the edge and layer of each of the 155 signal pins are the same. The place stage places the pins again against the cells in their edge regions, so 113 pins sit up to 174.72 um from their places in 1.1, and their order along the north, south and east edges differs. make pin-compare-fails shows the check failing on fbrx4's placement.
+
+Sign-off
+--------
+
+make signoff13 SIGNOFF_RECORD=--record SIGNOFF_JOBS=7 ran on the checkout of ab796a3 from 02:26 to 04:15 UTC, beside the fbrx4 flow and CI. make kept every stage by its content stamp. The three parts ran side by side:
+
+::
+
+    PASS  drc          3 of 3 items passed, 6507 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fbrx13: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+drc ran the kit's extra rule sets too, and density was not checked. The rtl check rests 462 of 21,514 compare points on 20,000 random cycles (the Booth multiplier products and the bits behind them, as in 1.1). The whole make exited 2 although every part passed: the part with the own checks ended its shell before it wrote its status, a fault of the side-by-side recipe, which is mended. make checks clock-report LEVEL=fbrx13 CHECKS_ECO_REQUIRED=1 was run again on the same database afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - 1.3 (this run)
+     - 1.2 (release run)
+   * - setup, func, slow / typical / fast
+     - +0.812 / +2.645 / +3.165 ns
+     - +0.746 / +2.726 / +3.220 ns
+   * - setup, shift, slow
+     - +8.553 ns
+     - +8.557 ns
+   * - hold, fast / typical / slow
+     - +0.057 / +0.118 / +0.182 ns
+     - +0.056 / +0.105 / +0.194 ns
+   * - power, typical corner, workload
+     - 41.98 mW (SRAMs 6.46 mW)
+     - 41.08 mW
+   * - static IR drop, VDD / VSS
+     - 2.40 / 0.87 mV
+     - 0.84 / 0.81 mV
+   * - cell area, wire length
+     - 948,739 um2, 2.7913e+06 um
+     - 942,120 um2, 2,798,271 um
+   * - core skew, own script, slow
+     - 0.484 ns
+     - 0.399 ns
+   * - mean clk insertion, slow (earliest to latest)
+     - 2.706 ns (2.392 to 2.876)
+     - 2.654 ns (1.1)
+   * - SRAM clock lag, gating share, clock power
+     - 0.095 ns, 98.5%, 13.20 mW
+     - 0.032 ns, 98.6%, 12.52 mW
+   * - scan, reset X, utilization
+     - 6,529 of 6,529, clean, 53.10%
+     - 6,520 of 6,520, clean, 52.94%
+   * - hold buffers
+     - 793
+     - 691 (1.1)
+   * - views
+     - checked, every port within 0.010 ns
+     - same
+
+Not run: a release run on a clean checkout, and the density rules.

@@ -14,6 +14,21 @@ fbrx,setup_slack_ns,0.74956
 fbrx,synth_cells,50936
 fbrx,timed_endpoints,38629
 fbrx,wire_length_um,2.78733e+06
+fbrx13,bench_mixed_cycles,23361
+fbrx13,bench_symbol_cycles,20951
+fbrx13,cell_area_um2,948739
+fbrx13,core_area_um2,3.4247e+06
+fbrx13,die_area_um2,3.60051e+06
+fbrx13,excepted_endpoints,366
+fbrx13,exceptions,14
+fbrx13,hold_slack_ns,0.057202
+fbrx13,max_delays_ns,9.708
+fbrx13,period_ns,9.708
+fbrx13,power_mw,41.9845
+fbrx13,setup_slack_ns,0.812218
+fbrx13,synth_cells,51220
+fbrx13,timed_endpoints,38489
+fbrx13,wire_length_um,2.79132e+06
 fbrx_eco,bench_mixed_cycles,23361
 fbrx_eco,bench_symbol_cycles,20951
 fbrx_eco,cell_area_um2,942127

@@ -8,11 +8,11 @@ The picture shows the layout of release 1.2, the signed-off layout of release 1.
 
 **Status: release 1.2 (commit 2dee3a0) is released.** Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 as a functional ECO on the signed-off database of release 1.1 (runs, Release 1.2: saturation flag ECO). A clean checkout of 2dee3a0 ran make eco-signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14 in 1 h 1 min, on a build folder that held only the stages and results of 1.1's release run: make kept every stage of 1.1 by its content stamp and rebuilt every stage of 1.2. The sign-off command gave SIGNOFF PASS on signoff/fbrx_eco.toml with the release bars (31 checks, the record check against the fbrx_eco rows of runs/signoff.csv among them), every own check passed, and the views were built, checked, within 0.010 ns of flat timing and equal to 1.1's abstract. The fbrx_eco rows come from make eco-signoff SIGNOFF_RECORD=--record on a6a5e53, which ran the kit's extra DRC rules too (5,321 s) and built the same database byte for byte. One rule of the plan is missed: 438 clock pins of 1.1 on leaves the patch did not touch read up to 1.5 ps slower (Open items). Release 1.1 is commit 54bc9a4. A clean checkout of commit 54bc9a4 with an empty build folder ran make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=14: every stage was rebuilt from committed files, and the sign-off command gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them), every own check passed, and the hand-off views were built, checked and compared with flat timing. Release 1.1 changes only the flow's clock distribution and route stage: 41.2 mW against 53.2 mW, 12.5 mW of it in the clock network. Commit 00a34c1 is release 1.0.
 
-## Release 1.3: memory request and reset mend (in progress)
+## Release 1.3: memory request and reset mend
 
 Release 1.3 mends four faults of release 1.2 against the interface specification (runs, Release 1.3: memory request and reset mend). A deferred memory read made while symbols were processed could return a word of the other memory. A memory write answered done was lost when a core reset came before it reached the memory. An access cut off by a core reset could be answered done with words rebuilt from the reset state. A core reset could cut a tap or coefficient memory write, since the registers at the macro pins were cleared asynchronously while the macro clock ran. The mend is fbrx13/rtl.patch on release 1.2's patched sources, with tests of the first three faults in the ringstall, rearm and resets runs (fbrx13/tb.patch, fbrx13/model.patch), each seen failing on 1.2's RTL and passing on 1.3's. The fourth shows in the crossing check of the sign-off command, where rst_n reaches the memory side only through the three-flop chain u_memory_reset. Level fbrx13 lays the block out anew from synthesis on the outline of 1.1 (make signoff13), with the constraints in constraints/1.3.
 
-**Status: signed off by a whole --record run, not released.** make eco LEVEL=fbrx13 built the layout from an empty build folder, and make signoff13 SIGNOFF_RECORD=--record SIGNOFF_JOBS=7 on the checkout of ab796a3, which kept every stage by its content stamp, gave SIGNOFF_VERDICT_13; the own checks, the clock report and the views with their comparison passed (runs, Release 1.3: memory request and reset mend). No release run has been made. For the chip team: the register map and ID are those of 1.2; at power-up both resets must be asserted together for three clk cycles; the outline, straps and the edge and layer of every pin are 1.1's, but 113 of the 155 signal pins moved along their edges by up to 174.72 um, so the chip's routing to the block must be redone; the netlist, parasitics, GDS and timing models are new.
+**Status: signed off by a whole --record run, not released.** make eco LEVEL=fbrx13 built the layout from an empty build folder, and make signoff13 SIGNOFF_RECORD=--record SIGNOFF_JOBS=7 on the checkout of ab796a3, which kept every stage by its content stamp, gave SIGNOFF PASS on signoff/fbrx13.toml (29 checks, drc with the kit's extra rule sets in 6,507 s) and wrote the 15 fbrx13 rows of runs/signoff.csv; the own checks, the clock report and the views with their comparison passed (runs, Release 1.3: memory request and reset mend). No release run has been made. For the chip team: the register map and ID are those of 1.2; at power-up both resets must be asserted together for three clk cycles; the outline, straps and the edge and layer of every pin are 1.1's, but 113 of the 155 signal pins moved along their edges by up to 174.72 um, so the chip's routing to the block must be redone; the netlist, parasitics, GDS and timing models are new.
 
 | target (Requirements) | limit | 1.3 | 1.2 |
 |---|---|---|---|
@@ -32,6 +32,8 @@ Release 1.3 mends four faults of release 1.2 against the interface specification
 | coverage, mutants | 90% lines and branches | 99.88% lines, 99.30% branches; 28 of 30 and 19 of 20 control mutants caught | 99.9%, 99.3% |
 | views | within 0.010 ns of flat timing | check passed, every port within 0.010 ns | same |
 
+
+## Release 2.0: fbrx4 (in progress)
 
 ![fbrx4 routed layout](doc/fbrx4_layout.png)
 
