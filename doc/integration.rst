@@ -21,18 +21,18 @@ Release 1.2 adds the sticky flag STATUS[4] (saturated) and reads revision 0x02 i
 Release 2.0: fbrx4
 ------------------
 
-fbrx4 is the four-lane block for a sector that carries all 16 carriers: 32 streams, four lanes and seven SRAMs, with the function, ports, pin names and pin order of release 1.2. It reads 0x46420402 in ID, so host software can tell it from fbrx by ID[15:8] (LANES), and stream s lies in lane s / 8 at slot s mod 8 for s = 0 to 31. BANDWIDTH3 configures streams 24 to 31. The numbering rule below holds with four positions in each group (group 0 lanes 0 to 3, then group 1), so each group holds two carriers and at most three groups mix bandwidths. The worst legal mix at 16 carriers, 15 at 150 kHz and one at 100 kHz, takes 23,760 cycles of the 24,000 allowed in the last symbol of a burst (bench run mixed48 of fbrx4).
+fbrx4 is the four-lane block for a sector that carries all 16 carriers: 32 streams, four lanes and seven SRAMs, with the function, ports and pin names of release 1.3. It reads 0x46420402 in ID, so host software can tell it from fbrx by ID[15:8] (LANES), and stream s lies in lane s / 8 at slot s mod 8 for s = 0 to 31. BANDWIDTH3 configures streams 24 to 31. The numbering rule below holds with four positions in each group (group 0 lanes 0 to 3, then group 1), so each group holds two carriers and at most three groups mix bandwidths. The worst legal mix at 16 carriers, 15 at 150 kHz and one at 100 kHz, takes 23,760 cycles of the 24,000 allowed in the last symbol of a burst (bench run mixed48 of fbrx4).
 
 Its module and hand-off views keep the name fbrx, so a chip that holds both blocks must rename one of them in its netlist, abstract, models and GDS.
 
-Figures in this section were measured on the first full pass of fbrx4 (runs, fbrx4: first full pass), which is not yet signed off. They will be measured again on the release.
+Figures in this section were measured on the second pass of fbrx4, the first with the mend of release 1.3, by make signoff4 SIGNOFF_RECORD=--record (runs, fbrx4: second pass, with the release 1.3 mend). They are not yet those of a release run.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - fbrx4
-     - fbrx (1.2)
+     - fbrx (1.3)
    * - die
      - 4,218.24 x 1,054.62 um
      - 3,794.88 x 948.78 um
@@ -41,28 +41,28 @@ Figures in this section were measured on the first full pass of fbrx4 (runs, fbr
      - 17.76, 18.90 to 3,777.12, 929.88 um
    * - s_axis pins, north edge, Metal2
      - x = 2,076.96 to 2,114.40 um
-     - x = 1,875.36 to 2,102.88 um
+     - x = 1,975.20 to 2,102.88 um
    * - m_axis pins, south edge, Metal2
-     - x = 513.12 to 815.52 um
-     - x = 756.96 to 1,012.32 um
+     - x = 558.24 to 922.08 um
+     - x = 769.44 to 1,024.80 um
    * - ring pins, west edge, Metal3
      - y = 658.98 to 674.94 um
      - y = 553.14 to 569.10 um
    * - clock and test pins, east edge, Metal3
-     - y = 375.90 to 544.74 um
-     - y = 375.90 to 882.42 um
+     - y = 375.90 to 693.42 um
+     - y = 375.90 to 909.30 um
    * - TopMetal1 straps
      - 56 VSS from x = 31.36 um and 55 VDD from x = 69.16 um, 75.6 um pitch, y = 18.3 to 1,035.9 um
      - 50 of each net, y = 18.3 to 930.5 um
    * - clk insertion, slow corner, with the 5% derate (make clock-report)
-     - 2.513 to 2.950 ns, mean 2.745 ns, spread 0.438 ns
-     - 2.444 to 2.843 ns, mean 2.655 ns
+     - 2.438 to 2.878 ns, mean 2.725 ns, spread 0.440 ns
+     - 2.392 to 2.876 ns, mean 2.706 ns, spread 0.484 ns
    * - clk insertion, typical and fast
-     - 1.652 to 1.927 ns, 1.154 to 1.344 ns
-     - 1.604 to 1.847 ns, 1.117 to 1.284 ns
+     - 1.611 to 1.875 ns, 1.129 to 1.311 ns
+     - 1.576 to 1.869 ns, 1.097 to 1.300 ns
    * - model clock tree arcs, clk rising, nominal
-     - 2.293 to 2.714 ns slow, 1.470 to 1.733 ns typical, 1.004 to 1.184 ns fast
-     - 2.164 to 2.547 ns slow
+     - 2.239 to 2.653 ns slow, 1.440 to 1.692 ns typical, 0.984 to 1.160 ns fast
+     - 2.128 to 2.585 ns slow, 1.367 to 1.647 ns typical, 0.930 to 1.125 ns fast
    * - power, typical corner, workload
      - 51.5 mW, 16.0 mW of it in the clock network
      - 41.1 mW, 12.5 mW

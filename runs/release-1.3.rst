@@ -29,7 +29,7 @@ Faults and mend
 Layout of fbrx13
 ----------------
 
-make eco LEVEL=fbrx13 ran the flow of release 1.1 unchanged from synthesis to the scripted ECO (8 threads, 00:31 to 02:25 UTC beside the fbrx4 run and CI, on the checkout of 5c6234b's RTL). Synthesis gave 51,226 cells, 47,335 logic cells without ABC buffers and ties, and 757,204 um2, against 754,177 um2 for the outline of 1.1, so the starting utilization is 53.10% (target 53% within 1%). The clock distribution is that of 1.1: 8 taps from 552.8 to 3,104.3 um, 11 trunk and H-tree buffers, 46 clock gate copies, 41 buffer copies that split clock nets over the fanout limit, and 666 hold buffers after the tree.
+make eco LEVEL=fbrx13 ran the flow of release 1.1 unchanged from synthesis to the scripted ECO (8 threads, 00:31 to 02:25 UTC beside the fbrx4 run and CI, with the RTL that 5c6234b committed). Synthesis gave 51,226 cells, 47,335 logic cells without ABC buffers and ties, and 757,204 um2, against 754,177 um2 for the outline of 1.1, so the starting utilization is 53.10% (target 53% within 1%). The clock distribution is that of 1.1: 8 taps from 552.8 to 3,104.3 um, 11 trunk and H-tree buffers, 46 clock gate copies, 41 buffer copies that split clock nets over the fanout limit, and 666 hold buffers after the tree.
 
 .. list-table::
    :header-rows: 1

@@ -120,6 +120,8 @@ Figures of release 1.2 against 1.1's, from the release run of 1.2 (make eco-sign
 | 1.0 | 00a34c1 | first hand-off |
 | 1.1 | 54bc9a4 | same outline, pins, layers and TopMetal1 straps; antenna figures of 90 pins changed (run the chip's antenna check again); clk insertion 2.65 ns mean at the slow corner instead of 3.98 ns, so the chip's clock balance and the timing models must be taken anew; power 41.2 mW instead of 53.2 mW |
 | 1.2 | 2dee3a0 | no pin, outline, strap or antenna figure change; ID revision 0x02 and STATUS[4] saturated (sticky, write 1 to clear); new netlist, parasitics, GDS and timing models, whose clock tree arcs moved by at most 3 ps |
+| 1.3 | not released (signed off with --record on ab796a3) | carries the memory request and reset mend: deferred reads during processing return the addressed word, a write answered 0 lands across a core reset, an access cut by a core reset answers 2 or its own outcome, and a core reset acts on the tap and coefficient memories only at clk edges; both resets must be asserted together for three clk cycles at power-up; register map and ID (revision 0x02) as 1.2; same outline, straps, pin edges and layers, but 113 of 155 signal pins moved along their edges by up to 174.72 um; new netlist, parasitics, GDS, timing models and antenna figures; clk insertion 2.71 ns mean at the slow corner; power 42.0 mW |
+| 2.0 | not released | fbrx4, a second block with the function of 1.3 at four lanes (see Release 2.0) |
 
 Figures of 1.1 are in the targets above and in runs (Release 1.1: clock power recovery), against 1.0's: 2,946 clock cells on clk instead of 3,642, 691 hold buffers instead of 1,076, mean insertion at the slow corner 2.654 ns instead of 3.979 ns, core skew 0.397 ns instead of 0.572 ns. The timing models, the insertion delays and the power of the integration notes are 1.1's.
 
@@ -209,7 +211,12 @@ make views writes them into build/views (Integration notes, Hand-off views):
 
 ## Open items
 
-- fbrx4 (release 2.0) is not signed off: its first full pass was not a release run, and the figures above must be taken again by make signoff4 with --record and then with --release on a clean checkout.
+- Release 1.3 is signed off by a --record run but not released: no release run on a clean checkout has been made.
+- Release 1.3's pins are on the edges and layers of 1.1 but not in its places (113 of 155 moved by up to 174.72 um), because the place stage places them against each layout's cells. A chip built for 1.1 or 1.2 must route to 1.3 again. Holding the pins of 1.1 would need a run with them fixed.
+- Release 1.3 reads ID revision 0x02, as 1.2 does, so host software cannot tell the two apart by the ID.
+- Residual hazards of the mend, found by reasoning and not tested: the pipeline's coefficient read is reset at clk edges, but other registers upstream of the issue decision (access strobe synchronizer, pipeline state) are still cleared asynchronously, so a reset that falls within the setup window of the same edge as a new access can still give that one access's held response words torn values while its acknowledge pulse is caught; and the power-up clear of the memory request needs both resets asserted together for three clk cycles, which the bench does at its start but no run varies.
+- constraints/1.3 repeats the constraints of releases 1.0 to 1.2 apart from two reasons, because the files of 1.1 and 1.2 stay as they were built.
+- fbrx4 (release 2.0) has no release run on a clean checkout.
 - fbrx4's module and hand-off views keep the name fbrx, so a chip that holds both blocks must rename one of them (Integration notes, Release 2.0: fbrx4).
 - fbrx4's pilot estimator can be frozen on the edge that registers a channel sample (N = 8, lane 3's beat refused), so its pulse mask acts and is tested by the four-lane ringstall run; the lanes' mask never acts, which saturation_never_masked asserts in every run (verification plan, Release 2.0).
 - fbrx4/outline.tcl repeats the derivation of flow/outline.tcl with fbrx4's cell area and bank count, because the outline script of 1.1 stays as it is.
