@@ -64,13 +64,13 @@ Figures in this section were measured on the second pass of fbrx4, the first wit
      - 2.239 to 2.653 ns slow, 1.440 to 1.692 ns typical, 0.984 to 1.160 ns fast
      - 2.128 to 2.585 ns slow, 1.367 to 1.647 ns typical, 0.930 to 1.125 ns fast
    * - power, typical corner, workload
-     - 51.5 mW, 16.0 mW of it in the clock network
-     - 41.1 mW, 12.5 mW
+     - 50.2 mW, 14.8 mW of it in the clock network
+     - 42.0 mW, 13.2 mW
    * - block's static drop, ideal straps
-     - 0.90 mV (0.08%) VDD, 0.82 mV (0.07%) VSS
-     - 0.84 mV, 0.81 mV (1.1)
+     - 1.15 mV (0.10%) VDD, 0.95 mV (0.08%) VSS
+     - 2.40 mV, 0.87 mV
 
-The straps follow the rules of fbrx (2.2 um wide, VDD 37.8 um east of each VSS strap), so the chip's TopMetal2 grid lands on fbrx4 as on fbrx. Of the 36 mV drop budget, 35.1 mV on VDD and 35.2 mV on VSS are left to the chip's grid, bumps and package.
+The straps follow the rules of fbrx (2.2 um wide, VDD 37.8 um east of each VSS strap), so the chip's TopMetal2 grid lands on fbrx4 as on fbrx. Of the 36 mV drop budget, 34.8 mV on VDD and 35.0 mV on VSS are left to fbrx4's chip grid, bumps and package, and 33.6 mV and 35.1 mV to fbrx's.
 
 Stream numbering
 ----------------

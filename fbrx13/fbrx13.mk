@@ -67,3 +67,9 @@ pin-compare-fails: fbrx11-place
 	    status=$$?; tail -n 2 $(PIN_COMPARE_WORK)/fails.log; \
 	    test $$status -ne 0 && grep -q "^CHECK pin_compare [0-9]* 0 FAIL" $(PIN_COMPARE_WORK)/fails.log && \
 	    echo "pin_compare fails on fbrx4's layout, as it must"
+
+# the README's picture of release 1.3, reduced from the one of its ECO's database
+.PHONY: picture13
+picture13:
+	@$(MAKE) --no-print-directory eco LEVEL=fbrx13
+	convert build/flow13/pictures/fbrx_routed.png -resize 960x -colors 64 -strip doc/fbrx13_layout.png

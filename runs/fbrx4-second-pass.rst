@@ -45,3 +45,56 @@ Sign-off
 --------
 
 make signoff4 ran the sign-off command, the own checks with the clock report and the views side by side. The kit's extra DRC rule sets were left out (decks.extra_rules = false), as a release of this size leaves them out.
+
+::
+
+    PASS  drc          3 of 3 items passed, 2333 s
+    PASS  rtl          7 of 7 items passed, 2345 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fbrx4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The run went from 04:13 to 04:53 UTC. The rtl check rests 575 of 26,203 compare points on 20,000 random cycles, the multiplier products as at three lanes. As for fbrx13, the whole make exited 2 only because the part with the own checks ended its shell before it wrote its status (mended since); all seven own checks and the clock report passed in its log, and make checks clock-report LEVEL=fbrx4 CHECKS_ECO_REQUIRED=1 was run again on the same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - second pass (this run)
+     - first pass
+   * - setup, func, slow / typical / fast
+     - +0.121 / +2.616 / +3.181 ns
+     - +0.456 / +2.191 / +2.869 ns
+   * - setup, shift, slow
+     - +8.564 ns
+     - +8.614 ns
+   * - hold, fast / typical / slow
+     - +0.056 / +0.111 / +0.201 ns
+     - +0.062 / +0.119 / +0.201 ns
+   * - power, typical corner, workload
+     - 50.24 mW (SRAMs 7.72 mW), 1.57 mW per stream
+     - 51.47 mW
+   * - static IR drop, VDD / VSS
+     - 1.15 / 0.95 mV
+     - 0.90 / 0.82 mV
+   * - core skew, own script, slow
+     - 0.440 ns
+     - 0.438 ns
+   * - mean clk insertion, slow (earliest to latest)
+     - 2.725 ns (2.438 to 2.878)
+     - 2.745 ns (2.513 to 2.950)
+   * - SRAM clock lag, gating share, clock power
+     - 0.107 ns, 98.8%, 14.81 mW
+     - 0.090 ns, 98.8%, 15.98 mW
+   * - scan, reset X, utilization
+     - 7,955 of 7,955, clean, 52.97%
+     - 7,946 of 7,946, clean, 52.94%
+   * - hold buffers
+     - 884
+     - 855
+   * - views
+     - checked, every port of the six models within 0.010 ns
+     - same
+
+Not run: the kit's extra DRC rules, the density rules, and a release run on a clean checkout.

@@ -367,3 +367,30 @@ Every run that decided something has a record in this folder. Slack is at the sl
      - 0
      -
      - Release 1.3: memory request and reset mend
+   * - fbrx4 pass-2 at global route (make eco LEVEL=fbrx4)
+     - global route
+     - +0.571
+     - 0
+     - +0.080
+     - 0
+     -
+     -
+     - fbrx4: second pass, with the release 1.3 mend
+   * - fbrx4 pass-2, routed base (flow extraction)
+     - GDS
+     - +0.848
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1,158,300
+     - fbrx4: second pass, with the release 1.3 mend
+   * - fbrx4 pass-2 ECO, make signoff4 with --record
+     - GDS
+     - +0.121
+     - 0
+     - +0.056
+     - 0
+     - 0
+     -
+     - fbrx4: second pass, with the release 1.3 mend

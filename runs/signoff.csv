@@ -29,6 +29,21 @@ fbrx13,setup_slack_ns,0.812218
 fbrx13,synth_cells,51220
 fbrx13,timed_endpoints,38489
 fbrx13,wire_length_um,2.79132e+06
+fbrx4,bench_mixed_cycles,23760
+fbrx4,bench_symbol_cycles,20960
+fbrx4,cell_area_um2,1.15833e+06
+fbrx4,core_area_um2,4.25307e+06
+fbrx4,die_area_um2,4.44864e+06
+fbrx4,excepted_endpoints,364
+fbrx4,exceptions,14
+fbrx4,hold_slack_ns,0.055689
+fbrx4,max_delays_ns,9.708
+fbrx4,period_ns,9.708
+fbrx4,power_mw,50.2416
+fbrx4,setup_slack_ns,0.121125
+fbrx4,synth_cells,63247
+fbrx4,timed_endpoints,47116
+fbrx4,wire_length_um,3.46598e+06
 fbrx_eco,bench_mixed_cycles,23361
 fbrx_eco,bench_symbol_cycles,20951
 fbrx_eco,cell_area_um2,942127

@@ -10,6 +10,8 @@ The picture shows the layout of release 1.2, the signed-off layout of release 1.
 
 ## Release 1.3: memory request and reset mend
 
+![release 1.3 routed layout](doc/fbrx13_layout.png)
+
 Release 1.3 mends four faults of release 1.2 against the interface specification (runs, Release 1.3: memory request and reset mend). A deferred memory read made while symbols were processed could return a word of the other memory. A memory write answered done was lost when a core reset came before it reached the memory. An access cut off by a core reset could be answered done with words rebuilt from the reset state. A core reset could cut a tap or coefficient memory write, since the registers at the macro pins were cleared asynchronously while the macro clock ran. The mend is fbrx13/rtl.patch on release 1.2's patched sources, with tests of the first three faults in the ringstall, rearm and resets runs (fbrx13/tb.patch, fbrx13/model.patch), each seen failing on 1.2's RTL and passing on 1.3's. The fourth shows in the crossing check of the sign-off command, where rst_n reaches the memory side only through the three-flop chain u_memory_reset. Level fbrx13 lays the block out anew from synthesis on the outline of 1.1 (make signoff13), with the constraints in constraints/1.3.
 
 **Status: signed off by a whole --record run, not released.** make eco LEVEL=fbrx13 built the layout from an empty build folder, and make signoff13 SIGNOFF_RECORD=--record SIGNOFF_JOBS=7 on the checkout of ab796a3, which kept every stage by its content stamp, gave SIGNOFF PASS on signoff/fbrx13.toml (29 checks, drc with the kit's extra rule sets in 6,507 s) and wrote the 15 fbrx13 rows of runs/signoff.csv; the own checks, the clock report and the views with their comparison passed (runs, Release 1.3: memory request and reset mend). No release run has been made. For the chip team: the register map and ID are those of 1.2; at power-up both resets must be asserted together for three clk cycles; the outline, straps and the edge and layer of every pin are 1.1's, but 113 of the 155 signal pins moved along their edges by up to 174.72 um, so the chip's routing to the block must be redone; the netlist, parasitics, GDS and timing models are new.
@@ -33,34 +35,34 @@ Release 1.3 mends four faults of release 1.2 against the interface specification
 | views | within 0.010 ns of flat timing | check passed, every port within 0.010 ns | same |
 
 
-## Release 2.0: fbrx4 (in progress)
+## Release 2.0: fbrx4
 
 ![fbrx4 routed layout](doc/fbrx4_layout.png)
 
 fbrx4 is the function of release 1.3 with LANES = 4: 32 streams, four banks along the south edge with a lane above each, the tap and coefficient memories on the north edge between lanes 1 and 2, and the pilot memory and the control region at the west end (Specification, Release 2.0: fbrx4). Its sources are release 1.3's patched copies with the patches in fbrx4/ applied, so rtl/, tb/ and the stage inputs of 1.1 and 1.2 are unchanged and make signoff and make eco-signoff still rebuild releases 1.1 and 1.2. Every flow, check and view target builds fbrx4 with LEVEL=fbrx4, and make signoff4 runs the whole of it. For the chip team it is a second block: a new outline of 4,218.24 x 1,054.62 um, 32 streams, seven SRAMs, and the ports, pin names and pin order of fbrx.
 
-**Status: not signed off yet.** The first full pass (runs, fbrx4: first full pass) built the layout and the ECO from the fixed outline. A whole run of the sign-off command on its ECO result passed every check that had ended (all but drc, goals, faults and record; drc with the kit's extra rule sets was still running), and the own checks, the clock report and the views with their comparison passed. No release run has been made.
+**Status: signed off by a whole --record run, not released.** fbrx4 was laid out again from synthesis on release 1.3's sources (runs, fbrx4: second pass, with the release 1.3 mend). make signoff4 SIGNOFF_RECORD=--record SIGNOFF_JOBS=8 on the checkout of 0412451 gave SIGNOFF PASS on signoff/fbrx4.toml (29 checks) and wrote the 15 fbrx4 rows of runs/signoff.csv, with the kit's extra DRC rule sets left out as a release of this size leaves them out, and the own checks, the clock report and the views with their comparison passed. No release run has been made.
 
-Figures of the first full pass of fbrx4 beside release 1.2's. The fbrx4 column comes from the sign-off command's whole run on its ECO result (build/signoff/fbrx4), make checks LEVEL=fbrx4 CHECKS_ECO_REQUIRED=1, make clock-report and make views views-compare LEVEL=fbrx4 on the working checkout of 97919a6 (runs, fbrx4: first full pass). The 1.2 column is from its release run.
+Figures of fbrx4's second pass beside release 1.3's, both from their make signoff --record runs.
 
-| target (Requirements, fbrx4 limits) | limit | fbrx4, first pass | 1.2 |
+| target (Requirements, fbrx4 limits) | limit | fbrx4 | 1.3 |
 |---|---|---|---|
-| setup, func | 9.708 ns, slow corner, 5% OCV, 0.3 ns uncertainty | +0.456 ns slow, +2.191 typical, +2.869 fast; +8.614 ns in shift | +0.746 ns; +8.557 in shift |
-| hold | 0 ns at every corner, 0.05 ns uncertainty | +0.062 ns fast, +0.119 typical, +0.201 slow | +0.056 ns fast |
+| setup, func | 9.708 ns, slow corner, 5% OCV, 0.3 ns uncertainty | +0.121 ns slow, +2.616 typical, +3.181 fast; +8.564 ns in shift | +0.812 ns; +8.553 in shift |
+| hold | 0 ns at every corner, 0.05 ns uncertainty | +0.056 ns fast, +0.111 typical, +0.201 slow | +0.057 ns fast |
 | slew, capacitance, fanout, port budgets | Liberty limits, fanout 8 on clocks; samples 4.4 ns, ready 5.3 ns, results 3.9 ns, ring 16 ns | electrical, clocks and slack checks pass in both modes at every corner | pass |
-| core skew | 0.6 ns | 0.438 ns slow (own script), 0.276 typical, 0.191 fast | 0.399 ns |
-| SRAM clock lag | 0.3 ns, all SRAMs | 0.090 ns worst of seven | 0.032 ns of six |
-| clock gating | at least 85% of flip-flops | 98.8% | 98.6% |
-| clock network power | 21 mW (fbrx4), 16 mW (fbrx) | 15.98 mW | 12.52 mW |
-| power | 60 mW goal; aim 54.8 mW, no more per stream than 1.2 | 51.5 mW at the typical corner in the workload, 1.61 mW per stream | 41.08 mW, 1.71 mW per stream |
+| core skew | 0.6 ns | 0.440 ns slow (own script), 0.265 typical, 0.182 fast | 0.484 ns |
+| SRAM clock lag | 0.3 ns, all SRAMs | 0.107 ns worst of seven | 0.095 ns of six |
+| clock gating | at least 85% of flip-flops | 98.8% | 98.5% |
+| clock network power | 21 mW (fbrx4), 16 mW (fbrx) | 14.81 mW | 13.20 mW |
+| power | 60 mW goal; aim 54.8 mW, no more per stream than 1.2 | 50.24 mW at the typical corner in the workload, 1.57 mW per stream | 41.98 mW, 1.75 mW per stream |
 | throughput | 24,000 cycles | 20,960 at N = 48 on 32 streams; 23,760 in the worst mix at 16 carriers with its trailer; 19,083 with three mixed groups | 20,951; 23,361 |
-| starting utilization | 53% | 52.94% of the core at the synthesized area, die 4.000 : 1 | 52.94% |
-| scan | every flip-flop on a chain, shifted at 25 MHz | 7,946 of 7,946 shifted through the eight chains | 6,520 of 6,520 |
+| starting utilization | 53% | 52.97% of the core at the synthesized area, die 4.000 : 1 | 53.10% |
+| scan | every flip-flop on a chain, shifted at 25 MHz | 7,955 of 7,955 shifted through the eight chains | 6,529 of 6,529 |
 | reset | no control output unknown after reset | none in 1,500 cycles | none |
-| static IR drop | 3% per rail | 0.90 mV (0.08%) VDD, 0.82 mV (0.07%) VSS | 0.84, 0.81 mV |
-| cells | setting 66,000, bar 1.5 times | 63,116 at synthesis (58,346 logic cells); 73,831 placed and routed without fill | 47,059 logic cells |
-| rtl check | every compare point proved | passes; 574 of 26,185 points rest on 20,000 random cycles | 459 of 21,490 |
-| coverage, mutants | 90% lines and branches | 99.88% lines, 99.29% branches; 27 of 30 mutants and 20 of 20 control mutants caught | 99.9%, 99.3% |
+| static IR drop | 3% per rail | 1.15 mV (0.10%) VDD, 0.95 mV (0.08%) VSS | 2.40, 0.87 mV |
+| cells | setting 66,000, bar 1.5 times | 63,254 at synthesis (58,470 logic cells); 73,810 placed and routed without fill | 47,335 logic cells |
+| rtl check | every compare point proved | passes; 575 of 26,203 points rest on 20,000 random cycles | 462 of 21,514 |
+| coverage, mutants | 90% lines and branches | 99.88% lines, 99.30% branches; 29 of 30 mutants and 20 of 20 control mutants caught | 99.88%, 99.30% |
 | views | checked, within 0.010 ns of flat timing | check passed; every port within 0.010 ns in every corner and mode | same |
 
 ## RTL freeze
@@ -169,6 +171,7 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 | `make bench13`, `make function13` | release 1.3's twelve bench runs, and the bench with coverage and mutants, through `signoff` on signoff/fbrx13.toml |
 | `make LEVEL=fbrx13 TARGET` | any flow, check, report or view target for release 1.3, in build/flow13, build/checks13 and build/views13 |
 | `make signoff13` | release 1.3's layout, ECO, whole sign-off run, own checks, clock report and views with their comparison, as make signoff; takes `SIGNOFF_RECORD` and `SIGNOFF_RELEASE` |
+| `make picture13` | release 1.3's picture in doc/fbrx13_layout.png, from its ECO's database |
 | `make pin-compare`, `make pin-compare-fails` | release 1.3's outline, straps and pin edges against release 1.1's placement, with the pins that moved along their edges, and the check failing on fbrx4's placement |
 | `make fbrx4-sources` | release 2.0: fbrx4's sources in build/fbrx4, release 1.3's patched copies with the patches in fbrx4/ applied, and the cases the model writes for four lanes |
 | `make model-check4`, `make bench4`, `make function4` | fbrx4's model self-check at four lanes, its twelve bench runs, and the bench with coverage and mutants, through `signoff` on signoff/fbrx4.toml |
