@@ -26,6 +26,20 @@ Faults and mend
      - The registers at the macro pins were cleared asynchronously while A_CLK ran, so the clear could reach the pins inside the setup and hold window of an edge.
      - Those registers, the freeze that gates their clocks, the request issue state, the sequencer's coefficient request and the access strobe take rst_n through fbrx_reset_sample, a three-flop chain without a clear, and so change only at clk edges. The three stages release them no earlier than the rest of the core.
 
+Tests
+-----
+
+The tests of faults 1 to 3 are new parts of three bench runs (verification plan, Runs and Release 1.3), so both blocks keep twelve runs. On the RTL of release 1.2 (build/patched, with the new bench and model), each run stops at its first failure:
+
+::
+
+    ringstall         read of 0010 gave 0000111a, expected 00007fff           (13 of 24 deferred reads wrong)
+    rearm, both runs  read of 0010 gave 0000a5a5, expected 00005a5a           (held tap write lost in the core reset)
+    resets, both runs read of 0004 cut by a core reset 25 half periods after its last byte answered status 0 data 00000000, expected 00001019
+    resets, busy part write of 11e9 cut by a core reset 25 half periods after its last byte answered status 0 data 00000000, expected status 1 or 2
+
+At four lanes the same parts fail alike (ringstall reads 0000026a). On the mended sources make bench13 and make bench4 pass all twelve runs. make function13 gives 99.88% of lines, 99.30% of branches, 28 of 30 mutants and 19 of 20 control mutants, and make function4 99.88%, 99.30%, 29 of 30 and 20 of 20. The survivors are listed in the verification plan. Not run: a deferred read pending across a core reset, and the power-up clear of the request register with the resets released apart.
+
 Layout of fbrx13
 ----------------
 
