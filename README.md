@@ -166,7 +166,7 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 | `make flag-attempt-space`, `make flag-attempt-hold`, `make flag-attempt-trim`, `make hold-check` | the three attempts at that rule, as ECO variants flagspace, flaghold and flagtrim beside release 1.2, and the router's checker on 1.1 with its clock nets as they are, held, and held with trimmed rectangles |
 | `make clock-pin-compare`, `make leaf-coupling` | every clock pin of 1.1 against 1.2 (fails while any pin on an untouched leaf is slower; `make clock-pin-compare-self` shows it passing on 1.1 against itself and failing on a garbled dump), and the cause on each leaf with a slower pin |
 | `make eco-signoff` | release 1.2: the ECO, the whole sign-off run of signoff/fbrx_eco.toml, the own checks and the clock report on the ECO's database, and the views in build/views-flag with their check, their comparison against flat timing and the abstract against 1.1's (`make abstract-compare`); takes `SIGNOFF_RECORD` and `SIGNOFF_RELEASE` like make signoff |
-| `make -i eco flag-eco STAGE=scripts/stage_sum.sh` | in a scratch clone, the content sum of every stage of releases 1.1 and 1.2 without building anything; equal sums at two commits mean that make keeps those stages |
+| `STAGE_SUMS=1 make -i eco flag-eco` | in a scratch clone, the content sum of every stage of releases 1.1 and 1.2 without building anything; equal sums at two commits mean that make keeps those stages |
 | `make fbrx13-sources` | release 1.3: its sources in build/fbrx13, release 1.2's patched copies with the patches in fbrx13/ applied, and the cases of the patched model |
 | `make bench13`, `make function13` | release 1.3's twelve bench runs, and the bench with coverage and mutants, through `signoff` on signoff/fbrx13.toml |
 | `make LEVEL=fbrx13 TARGET` | any flow, check, report or view target for release 1.3, in build/flow13, build/checks13 and build/views13 |
