@@ -196,7 +196,7 @@ The die height solves the 4 : 1 ratio with the margins included. The core height
 Release 1.2
 -----------
 
-Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 (interface specification, Saturation flag) as a functional ECO on the signed-off database of release 1.1. The outline, pins, layers and TopMetal1 straps stay, and no cell of 1.1 moves, so the chip takes 1.2 in place of 1.1. The RTL, testbench and flow scripts of 1.1 stay as they are, and make signoff still rebuilds and signs off 1.1. The RTL, model and bench changes are the patches in eco/, which make applies to copies in build/patched.
+Release 1.2 adds the saturation flag STATUS[4] and revision 0x02 (interface specification, Saturation flag) as a functional ECO on the signed-off database of release 1.1. The outline, pins, layers and TopMetal1 straps stay, and no cell of 1.1 moves, so the chip takes 1.2 in place of 1.1. The RTL, testbench and stage inputs of 1.1 stay as they are, and make signoff still rebuilds and signs off 1.1. The RTL, model and bench changes are the patches in eco/, which make applies to copies in build/patched.
 
 Each lane has a register beside its rounding register, on clk_pipe, that is set in the cycle after the rounding register takes a z(k) whose round_sat clipped, and its output is masked by run. The pilot estimator has the same register on clk_control for a clipped channel sample, masked by running. Each clipped value thus gives one single-cycle pulse, and a unit that is frozen sends its pulse when it runs again. The register block sets the flag on any pulse, with the set winning over a clearing write in the same cycle. Lane 2's pulse runs about 1.4 mm to the register block at the west end, behind its register at the source, so the wire has the full cycle.
 
@@ -209,12 +209,17 @@ The ECO is one stage (make flag-eco, eco/flag.tcl) on the ECO result of 1.1:
 
 The patch of release 1.2 is counted in runs (Release 1.2: saturation flag ECO), and the goal on cells_added in signoff/fbrx_eco.frozen.toml is 1.5 times that count. The sign-off configuration signoff/fbrx_eco.toml (level fbrx_eco) includes the locked limits of fbrx unchanged and adds the [frozen] table that eco/frozen.py writes from the ECO's log: start at 1.1's database, ports, pins, pin order, outline, placement and clock tree kept, with every removed gate and fill cell and every added register named.
 
+Release 1.3
+-----------
+
+Release 1.3 mends the memory request path and the core reset in the RTL (interface specification, Resets), as fbrx13/rtl.patch on release 1.2's patched sources. The reset structure it gives is described under Clocks and resets above. A metal-only change could not carry it, since it adds registers and changes the reset of the 53 registers at the macro pins and of those ahead of them, so the level fbrx13 lays the block out anew from synthesis with the flow, outline and settings of release 1.1. The place stage then places the pins again against the new cells, on the same edges and layers.
+
 Release 2.0: fbrx4
 ------------------
 
 fbrx4 is the four-lane configuration of the same design, a second block of this repository for the chip's second sector, which needs all 16 carriers of up to 150 kHz with two branches each. It demodulates 32 streams with four lanes and seven SRAMs (four banks, the tap, coefficient and pilot memories). Its function is that of release 1.2 with LANES = 4, and only the stream count and the ID (0x46420402) differ. The ports, formats, register map and latencies are those of fbrx. Stream s is held by lane s / 8 at slot s mod 8, and group g is slot g of the four lanes.
 
-The sources are made by make (make fbrx4-sources), not kept as copies: release 1.2's patched RTL, bench and model, with the patches in fbrx4/ applied. fbrx4/rtl.patch sets the lane count, and fbrx4/assertions.patch adds simulation assertions. The module is still named fbrx. Releases 1.0 to 1.2 are built from rtl/, tb/ and eco/ as before, and every target of make builds fbrx4 when LEVEL=fbrx4 is given, in build/flow4, build/checks4 and build/views4.
+The sources are made by make (make fbrx4-sources), not kept as copies: release 1.3's patched RTL, bench and model, with the patches in fbrx4/ applied. fbrx4/rtl.patch sets the lane count, and fbrx4/assertions.patch adds simulation assertions. The module is still named fbrx. Releases 1.0 to 1.2 are built from rtl/, tb/ and eco/ as before, and every target of make builds fbrx4 when LEVEL=fbrx4 is given, in build/flow4, build/checks4 and build/views4.
 
 Cycle budget at 32 streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -129,7 +129,7 @@ Figures of 1.1 are in the targets above and in runs (Release 1.1: clock power re
 
 ## Release 1.2
 
-Release 1.2 is the ECO of the saturation flag on the signed-off database of 1.1, made by make flag-eco from the patches in eco/ and signed off by signoff/fbrx_eco.toml (level fbrx_eco), which includes the locked limits of fbrx unchanged. rtl/, tb/ and the flow scripts of 1.1 are unchanged, so make signoff still builds and signs off 1.1. The ECO copies 78 cells (41 gates of the patched synthesis, 18 clones of gates of 1.1 at nets with no load to spare, 11 inverters, 3 read data gates and 5 registers), adds 6 repeaters and 12 diodes, removes 12 gates of 1.1, and moves no cell of 1.1. make eco-signoff runs the ECO, the sign-off command, the own checks, the clock report and the views with their comparisons. Its release run on a clean checkout of 2dee3a0 passed: SIGNOFF PASS with the release bars, every own check, the views checked and compared, the abstract equal to 1.1's, cells_moved 0. For the chip team: the outline, pins, layers, TopMetal1 straps and antenna figures are those of 1.1; the ID revision, STATUS[4], the netlist, parasitics, GDS and timing models are new.
+Release 1.2 is the ECO of the saturation flag on the signed-off database of 1.1, made by make flag-eco from the patches in eco/ and signed off by signoff/fbrx_eco.toml (level fbrx_eco), which includes the locked limits of fbrx unchanged. rtl/, tb/ and the stage inputs of 1.1 are unchanged, so make signoff still builds and signs off 1.1. The ECO copies 78 cells (41 gates of the patched synthesis, 18 clones of gates of 1.1 at nets with no load to spare, 11 inverters, 3 read data gates and 5 registers), adds 6 repeaters and 12 diodes, removes 12 gates of 1.1, and moves no cell of 1.1. make eco-signoff runs the ECO, the sign-off command, the own checks, the clock report and the views with their comparisons. Its release run on a clean checkout of 2dee3a0 passed: SIGNOFF PASS with the release bars, every own check, the views checked and compared, the abstract equal to 1.1's, cells_moved 0. For the chip team: the outline, pins, layers, TopMetal1 straps and antenna figures are those of 1.1; the ID revision, STATUS[4], the netlist, parasitics, GDS and timing models are new.
 
 ## Release 1.1
 
