@@ -39,7 +39,7 @@ Release 1.3 mends four faults of release 1.2 against the interface specification
 
 ![fbrx4 routed layout](doc/fbrx4_layout.png)
 
-fbrx4 is the function of release 1.3 with LANES = 4: 32 streams, four banks along the south edge with a lane above each, the tap and coefficient memories on the north edge between lanes 1 and 2, and the pilot memory and the control region at the west end (Specification, Release 2.0: fbrx4). Its sources are release 1.3's patched copies with the patches in fbrx4/ applied, so rtl/, tb/ and the stage inputs of 1.1 and 1.2 are unchanged and make signoff and make eco-signoff still rebuild releases 1.1 and 1.2. Every flow, check and view target builds fbrx4 with LEVEL=fbrx4, and make signoff4 runs the whole of it. For the chip team it is a second block: a new outline of 4,218.24 x 1,054.62 um, 32 streams, seven SRAMs, and the ports, pin names and pin order of fbrx.
+fbrx4 is the function of release 1.3 with LANES = 4: 32 streams, four banks along the south edge with a lane above each, the tap and coefficient memories on the north edge between lanes 1 and 2, and the pilot memory and the control region at the west end (Specification, Release 2.0: fbrx4). Its sources are release 1.3's patched copies with the patches in fbrx4/ applied, so rtl/, tb/ and the stage inputs of 1.1 and 1.2 are unchanged and make signoff and make eco-signoff still rebuild releases 1.1 and 1.2. Every flow, check and view target builds fbrx4 with LEVEL=fbrx4, and make signoff4 runs the whole of it. For the chip team it is a second block: a new outline of 4,218.24 x 1,054.62 um, 32 streams, seven SRAMs, and the ports and pin names of fbrx on the same edges.
 
 **Status: signed off by a whole --record run, not released.** fbrx4 was laid out again from synthesis on release 1.3's sources (runs, fbrx4: second pass, with the release 1.3 mend). make signoff4 SIGNOFF_RECORD=--record SIGNOFF_JOBS=8 on the checkout of 0412451 gave SIGNOFF PASS on signoff/fbrx4.toml (29 checks) and wrote the 15 fbrx4 rows of runs/signoff.csv, with the kit's extra DRC rule sets left out as a release of this size leaves them out, and the own checks, the clock report and the views with their comparison passed. No release run has been made.
 
