@@ -54,7 +54,7 @@ make signoff4 ran the sign-off command, the own checks with the clock report and
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS fbrx4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The run went from 04:13 to 04:53 UTC. The rtl check rests 575 of 26,203 compare points on 20,000 random cycles, the multiplier products as at three lanes. As for fbrx13, the whole make exited 2 only because the part with the own checks ended its shell before it wrote its status (mended since); all seven own checks and the clock report passed in its log, and make checks clock-report LEVEL=fbrx4 CHECKS_ECO_REQUIRED=1 was run again on the same database.
+The run went from 04:13 to 04:53 UTC. The rtl check rests 575 of 26,203 compare points on 20,000 random cycles, the multiplier products as at three lanes. As for fbrx13, the whole make exited 2 only because the part with the own checks ended its shell before it wrote its status (mended since); all seven own checks and the clock report passed in its log, and make checks clock-report LEVEL=fbrx4 CHECKS_ECO_REQUIRED=1 was run again on the same database, and all seven checks and the clock report passed with exit status 0.
 
 .. list-table::
    :header-rows: 1

@@ -107,7 +107,7 @@ make signoff13 SIGNOFF_RECORD=--record SIGNOFF_JOBS=7 ran on the checkout of ab7
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS fbrx13: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-drc ran the kit's extra rule sets too, and density was not checked. The rtl check rests 462 of 21,514 compare points on 20,000 random cycles (the Booth multiplier products and the bits behind them, as in 1.1). The whole make exited 2 although every part passed: the part with the own checks ended its shell before it wrote its status, a fault of the side-by-side recipe, which is mended. make checks clock-report LEVEL=fbrx13 CHECKS_ECO_REQUIRED=1 was run again on the same database afterwards.
+drc ran the kit's extra rule sets too, and density was not checked. The rtl check rests 462 of 21,514 compare points on 20,000 random cycles (the Booth multiplier products and the bits behind them, as in 1.1). The whole make exited 2 although every part passed: the part with the own checks ended its shell before it wrote its status, a fault of the side-by-side recipe, which is mended. make checks clock-report LEVEL=fbrx13 CHECKS_ECO_REQUIRED=1 was run again on the same database afterwards, and all seven checks and the clock report passed with exit status 0.
 
 .. list-table::
    :header-rows: 1
