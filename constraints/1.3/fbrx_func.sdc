@@ -66,8 +66,8 @@ if {[info exists ::env(FBRX_SCAN_FREE)]} {
 }
 
 # asynchronous resets
-# rst_n and ring_rst_n enter fbrx_reset_sync, which asserts asynchronously and releases through two flops, and
-# fbrx_reset_sample, whose first stage samples them on clk.
+# rst_n and ring_rst_n enter fbrx_reset_sync, which asserts asynchronously and releases through two flops.
+# ring_rst_n also enters fbrx_reset_sample, whose first stage samples it on clk.
 set_max_delay 9.708 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The shift mode times reset removal from the ports, so the flow keeps that check for hold repair.
 if {[info exists ::env(FBRX_SCAN_FREE)]} {
