@@ -507,7 +507,7 @@ These maps are not visible at the ports. They are given for debug and for the mo
 Resets
 ------
 
-rst_n and ring_rst_n are independent. Each is asserted asynchronously and released through a two-flop synchronizer on its own clock. The tap and coefficient memories and the memory request register take rst_n only at rising edges of clk, through a three-flop synchronizer, so that a reset never cuts a memory cycle. At power-up both resets must be asserted together for at least three clk cycles with clk running, which clears the memory request register.
+rst_n and ring_rst_n are independent. Each is asserted asynchronously and released through a two-flop synchronizer on its own clock. The tap and coefficient memories and the memory request register take the core reset only at rising edges of clk, by sampling the synchronized core reset through three more flops, so that a reset never cuts a memory cycle. A pulse on rst_n of any width holds the synchronized reset low over at least two rising edges of clk, so it reaches them too. At power-up both resets must be asserted together for at least three clk cycles with clk running, which clears the memory request register.
 
 While rst_n is asserted the core domain is held: s_axis_tready and m_axis_tvalid are low, beats in flight are lost, the registers return to zero and every stream is off. A ring access to a core register or memory then completes with status 2, an unmapped address still answers 3, and NODE_STATUS[0] is set. Registers answer normally during the clear that follows the release. After release the memories are cleared as described under Sample intake, and then the intake accepts beats. The tap and coefficient memories keep their contents. A memory access that was accepted into the request register before the reset is kept there and carried out after the release, so a write answered with status 0 always lands. The host must reload the staged registers and apply them, and it can re-arm the burst by NEXT_SYMBOL with load set, so that the symbol index and with it the rotation, sync and pilot positions are right again from the applied symbol onwards.
 

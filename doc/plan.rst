@@ -118,7 +118,7 @@ Clocks and resets
      - 40 ns, asynchronous to clk
      - 40 ns
 
-The two clocks meet only in the ring crossing, a four-phase request and acknowledge handshake through fbrx_sync with held data on both sides. rst_n resets the core domain and ring_rst_n the ring domain, each through its own fbrx_reset_sync. The registers that drive the tap and coefficient macro pins, and the sequencer's coefficient request and the freeze ahead of them, take rst_n instead through fbrx_reset_sample, a three-flop chain without a clear, so they change only at clk edges and a reset never cuts a memory cycle. Three stages release them no earlier than the rest of the core. The memory request register survives a core reset, so that an accepted write still lands, and it is cleared only when a second chain, which samples ring_rst_n on clk, also shows a reset, as at power-up. Clock gates are open during reset, except those of the held words on both sides of the crossing, which load only on an access. In test mode the reset synchronizers pass the raw reset and every clock gate is held open. The core reset synchronizer is placed at the middle of the core's registers, because it drives the reset tree of the whole core and shares a clock leaf with them.
+The two clocks meet only in the ring crossing, a four-phase request and acknowledge handshake through fbrx_sync with held data on both sides. rst_n resets the core domain and ring_rst_n the ring domain, each through its own fbrx_reset_sync. The registers that drive the tap and coefficient macro pins, and the sequencer's coefficient request and the freeze ahead of them, take the core reset instead through fbrx_reset_sample (u_memory_reset), a three-flop chain without a clear, so they change only at clk edges and a reset never cuts a memory cycle. The chain samples rst_sync_n, not the port, because a pulse on rst_n shorter than a clk period may fall between two rising edges, while rst_sync_n stays low over at least two of them. Every core reset therefore reaches both sides, and the memory side follows the rest of the core by three cycles. The completion of a memory request (the access, macro and capture stages and mem_done) is cleared by both resets, so that a request issued in those three cycles is dropped together with its busy flag and issued once more after the release. The memory request register survives a core reset, so that an accepted write still lands, and it is cleared only when a second chain, which samples ring_rst_n on clk, also shows a reset, as at power-up. Clock gates are open during reset, except those of the held words on both sides of the crossing, which load only on an access. In test mode the reset synchronizers pass the raw reset and every clock gate is held open. The core reset synchronizer is placed at the middle of the core's registers, because it drives the reset tree of the whole core and shares a clock leaf with them.
 
 Core skew is at most 0.6 ns, because the lanes run in lockstep over the full length of the block (Requirements, Targets). clk enters on the east edge, about 1.9 mm from the middle of its registers, and is distributed in three parts:
 

@@ -52,14 +52,6 @@ reason = "handshake request and acknowledge and the core reset flag, each throug
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n"]
-to = ["u_memory_reset.*"]
-modes = ["func"]
-stages = 3
-reason = "the registers at the tap and coefficient macro pins and the memory request take the core reset only through this chain without a clear, at clk edges"
-
-[[crossing]]
-scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_memory_reset.*"]
 modes = ["func"]

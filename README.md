@@ -12,7 +12,7 @@ The picture shows the layout of release 1.2, the signed-off layout of release 1.
 
 ![release 1.3 routed layout](doc/fbrx13_layout.png)
 
-Release 1.3 mends four faults of release 1.2 against the interface specification (runs, Release 1.3: memory request and reset mend). A deferred memory read made while symbols were processed could return a word of the other memory. A memory write answered done was lost when a core reset came before it reached the memory. An access cut off by a core reset could be answered done with words rebuilt from the reset state. A core reset could cut a tap or coefficient memory write, since the registers at the macro pins were cleared asynchronously while the macro clock ran. The mend is fbrx13/rtl.patch on release 1.2's patched sources, with tests of the first three faults in the ringstall, rearm and resets runs (fbrx13/tb.patch, fbrx13/model.patch), each seen failing on 1.2's RTL and passing on 1.3's. The fourth shows in the crossing check of the sign-off command, where rst_n reaches the memory side only through the three-flop chain u_memory_reset. Level fbrx13 lays the block out anew from synthesis on the outline of 1.1 (make signoff13), with the constraints in constraints/1.3.
+Release 1.3 mends four faults of release 1.2 against the interface specification (runs, Release 1.3: memory request and reset mend). A deferred memory read made while symbols were processed could return a word of the other memory. A memory write answered done was lost when a core reset came before it reached the memory. An access cut off by a core reset could be answered done with words rebuilt from the reset state. A core reset could cut a tap or coefficient memory write, since the registers at the macro pins were cleared asynchronously while the macro clock ran. The mend is fbrx13/rtl.patch on release 1.2's patched sources, with tests of the first three faults in the ringstall, rearm and resets runs (fbrx13/tb.patch, fbrx13/model.patch), each seen failing on 1.2's RTL and passing on 1.3's. The fourth shows in the crossing check of the sign-off command, where rst_n reaches only the core's reset synchronizer, and the memory side takes the synchronized reset at clk edges through the three-flop chain u_memory_reset. Level fbrx13 lays the block out anew from synthesis on the outline of 1.1 (make signoff13), with the constraints in constraints/1.3.
 
 **Status: signed off by a whole --record run, not released.** make eco LEVEL=fbrx13 built the layout from an empty build folder, and make signoff13 SIGNOFF_RECORD=--record SIGNOFF_JOBS=7 on the checkout of ab796a3, which kept every stage by its content stamp, gave SIGNOFF PASS on signoff/fbrx13.toml (29 checks, drc with the kit's extra rule sets in 6,507 s) and wrote the 15 fbrx13 rows of runs/signoff.csv; the own checks, the clock report and the views with their comparison passed (runs, Release 1.3: memory request and reset mend). No release run has been made. For the chip team: the register map and ID are those of 1.2; at power-up both resets must be asserted together for three clk cycles; the outline, straps and the edge and layer of every pin are 1.1's, but 113 of the 155 signal pins moved along their edges by up to 174.72 um, so the chip's routing to the block must be redone; the netlist, parasitics, GDS and timing models are new.
 
