@@ -55,7 +55,7 @@
     "data": [
       "build/fbrx13/tests/cases"
     ],
-    "seconds": 18,
+    "seconds": 21,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload +ready=always",
