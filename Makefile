@@ -63,7 +63,10 @@ SIGNOFF_RELEASE ?=
 # The three parts run side by side, each with its log in build/signoff-logs/LEVEL.
 SIGNOFF_LOGS = build/signoff-logs/$(LEVEL)
 
-signoff: eco
+# fbrx13 and fbrx4 sign off the ECO's result after the clock pin slew stage
+SIGNOFF_LAYOUT = $(if $(filter fbrx13 fbrx4,$(LEVEL)),clock-slew,eco)
+
+signoff: $(SIGNOFF_LAYOUT)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
 	    > $(SIGNOFF_LOGS)/signoff.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/signoff.status; } & \

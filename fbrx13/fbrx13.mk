@@ -71,5 +71,5 @@ pin-compare-fails: fbrx11-place
 # the README's picture of release 1.3, reduced from the one of its ECO's database
 .PHONY: picture13
 picture13:
-	@$(MAKE) --no-print-directory eco LEVEL=fbrx13
+	@$(MAKE) --no-print-directory clock-slew LEVEL=fbrx13
 	convert build/flow13/pictures/fbrx_routed.png -resize 960x -colors 64 -strip doc/fbrx13_layout.png

@@ -35,7 +35,7 @@ signoff4:
 
 # the README's picture of fbrx4, reduced from the one of its ECO's database
 picture4:
-	@$(MAKE) --no-print-directory eco LEVEL=fbrx4
+	@$(MAKE) --no-print-directory clock-slew LEVEL=fbrx4
 	convert build/flow4/pictures/fbrx_routed.png -resize 960x -colors 64 -strip doc/fbrx4_layout.png
 
 include fbrx4/function.mk

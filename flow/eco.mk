@@ -17,6 +17,23 @@ eco: layout
 	@grep -E "^(before|after|cells added|port buffers|pins over|clock padding|endpoints left|nets whose)" $(FLOW_WORK)/logs/ihp-sg13g2/fbrx/eco/6_eco.log
 	@QT_QPA_PLATFORM=offscreen $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
 
+# Register clock pins over 145 ps at the typical corner on the ECO's result get their leaf driver sized up, in the ECO's
+# variant, which levels fbrx13 and fbrx4 sign off. A result without such a pin is left as it is.
+CLOCK_SLEW_INPUTS = $(STAMPS)/eco.sum flow/clock_slew.tcl flow/clock_slew_extract.tcl flow/eco_parasitics.tcl \
+                    $(FLOW_SETTINGS) $(SDC_FILES)
+CLOCK_SLEW_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/fbrx/eco/6_slew.log
+
+.PHONY: clock-slew
+
+clock-slew: eco
+	@$(STAGE) $(STAMPS)/slew.sum $(CLOCK_SLEW_INPUTS) -- \
+	    sh -c '$(ECO_FLOW) CORNERS=typ run RUN_SCRIPT=$(CURDIR)/flow/clock_slew_extract.tcl RUN_LOG_NAME_STEM=6_slew_extract && \
+	           $(ECO_FLOW) CORNERS=typ run RUN_SCRIPT=$(CURDIR)/flow/clock_slew.tcl RUN_LOG_NAME_STEM=6_slew && \
+	           if grep -q "^leaf drivers sized up" $(CLOCK_SLEW_LOG); then \
+	               $(ECO_FLOW) do-6_report do-gds && cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; fi'
+	@grep -E "^(before:|after:|clock pins over|leaf driver|[0-9]+ nets routed)" $(CLOCK_SLEW_LOG)
+	@QT_QPA_PLATFORM=offscreen $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture
+
 # the flow's setup estimate at global route against the extraction of the routed base layout, which the ECO makes
 # before its edits, on the extraction's worst endpoints at the slow corner (runs, Global route against extraction)
 CORRELATION_WORK = $(FLOW_WORK)/correlation

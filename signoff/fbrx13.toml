@@ -73,6 +73,11 @@ scheme = "qualified"
 from = ["u_regs.cross_status", "u_regs.cross_rdata"]
 reason = "held response words, loaded only by an access and never by a reset, so they change only after the next request arrives; captured by the ring side on the synchronized acknowledge"
 
+# The kit's extra DRC rule sets are left out, as a release of over 10,000 cells leaves them out; they take over an hour
+# more at this size.
+[decks]
+extra_rules = false
+
 [[allow]]
 what = "unread_input"
 names = ["s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
