@@ -25,7 +25,7 @@ proc check_constraints {mode} {
         set left {}
         foreach name [lrange $error 1 end] {
             set paths {}
-            if {[string match "*unconstrained endpoints*" [lindex $error 0]] && ![catch {sta::find_pin $name} pin] && $pin ne ""} {
+            if {[string match "*unconstrained endpoint*" [lindex $error 0]] && ![catch {sta::find_pin $name} pin] && $pin ne ""} {
                 set paths [find_timing_paths -from $resets -to $pin -path_delay max]
             }
             if {[llength $paths] == 0 || ![[lindex $paths 0] is_path_delay]} {
