@@ -394,3 +394,57 @@ Every run that decided something has a record in this folder. Slack is at the sl
      - 0
      -
      - fbrx4: second pass, with the release 1.3 mend
+   * - fbrx13 pass-2 at global route (make eco LEVEL=fbrx13)
+     - global route
+     - +0.424
+     - 0
+     - +0.082
+     - 0
+     -
+     -
+     - Release 1.3: short core reset
+   * - fbrx13 pass-2, routed base (flow extraction)
+     - GDS
+     - +0.899
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 947,699
+     - Release 1.3: short core reset
+   * - fbrx13 pass-2 ECO and clock-slew, make signoff13 with --record
+     - GDS
+     - +0.597
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 947,757
+     - Release 1.3: short core reset
+   * - fbrx4 pass-3 at global route (make eco LEVEL=fbrx4)
+     - global route
+     - +0.612
+     - 0
+     - +0.081
+     - 0
+     -
+     -
+     - Release 1.3: short core reset
+   * - fbrx4 pass-3, routed base (flow extraction)
+     - GDS
+     - +0.986
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 1,156,480
+     - Release 1.3: short core reset
+   * - fbrx4 pass-3 ECO and clock-slew, make signoff4 with --record
+     - GDS
+     - +0.192
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 1,156,522
+     - Release 1.3: short core reset

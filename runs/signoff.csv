@@ -16,34 +16,34 @@ fbrx,timed_endpoints,38629
 fbrx,wire_length_um,2.78733e+06
 fbrx13,bench_mixed_cycles,23361
 fbrx13,bench_symbol_cycles,20951
-fbrx13,cell_area_um2,948739
+fbrx13,cell_area_um2,947757
 fbrx13,core_area_um2,3.4247e+06
 fbrx13,die_area_um2,3.60051e+06
-fbrx13,excepted_endpoints,366
+fbrx13,excepted_endpoints,360
 fbrx13,exceptions,14
-fbrx13,hold_slack_ns,0.057202
+fbrx13,hold_slack_ns,0.032544
 fbrx13,max_delays_ns,9.708
 fbrx13,period_ns,9.708
-fbrx13,power_mw,41.9845
-fbrx13,setup_slack_ns,0.812218
-fbrx13,synth_cells,51220
-fbrx13,timed_endpoints,38489
-fbrx13,wire_length_um,2.79132e+06
+fbrx13,power_mw,41.5615
+fbrx13,setup_slack_ns,0.597221
+fbrx13,synth_cells,51248
+fbrx13,timed_endpoints,38469
+fbrx13,wire_length_um,2.78254e+06
 fbrx4,bench_mixed_cycles,23760
 fbrx4,bench_symbol_cycles,20960
-fbrx4,cell_area_um2,1.15833e+06
+fbrx4,cell_area_um2,1.15652e+06
 fbrx4,core_area_um2,4.25307e+06
 fbrx4,die_area_um2,4.44864e+06
-fbrx4,excepted_endpoints,364
+fbrx4,excepted_endpoints,360
 fbrx4,exceptions,14
-fbrx4,hold_slack_ns,0.055689
+fbrx4,hold_slack_ns,0.068986
 fbrx4,max_delays_ns,9.708
 fbrx4,period_ns,9.708
-fbrx4,power_mw,50.2416
-fbrx4,setup_slack_ns,0.121125
-fbrx4,synth_cells,63247
-fbrx4,timed_endpoints,47116
-fbrx4,wire_length_um,3.46598e+06
+fbrx4,power_mw,50.5686
+fbrx4,setup_slack_ns,0.191604
+fbrx4,synth_cells,63117
+fbrx4,timed_endpoints,47137
+fbrx4,wire_length_um,3.47052e+06
 fbrx_eco,bench_mixed_cycles,23361
 fbrx_eco,bench_symbol_cycles,20951
 fbrx_eco,cell_area_um2,942127
