@@ -8,9 +8,9 @@ Figures marked 1.2 were measured on the ECO database of release 1.2 (commit 2dee
 Release 1.3
 -----------
 
-Release 1.3 mends the memory request path and the core reset (interface specification, Resets). The register map and the ID are those of 1.2, with revision 0x02. A deferred memory read returns the addressed word while symbols are processed, a memory write answered 0 lands even when a core reset follows, and an access cut off by a core reset answers status 2 or its own outcome. At power-up both resets must be asserted together for at least three clk cycles with clk running (Start-up).
+Release 1.3 mends the memory request path and the core reset (interface specification, Resets). The register map and the ID are those of 1.2, with revision 0x02. A deferred memory read returns the addressed word while symbols are processed, a memory write answered 0 lands even when a core reset follows, and an access cut off by a core reset answers status 2 or its own outcome. A core reset of any width, even one shorter than a clk period, resets the memory request as well as the core. At power-up both resets must be asserted together for at least three clk cycles with clk running (Start-up).
 
-The block was laid out anew from synthesis on the outline of 1.1. The die, core, TopMetal1 straps and the edge and layer of every pin equal 1.1's, but the place stage places the pins against the new cell placement, so 113 of the 155 signal pins sit up to 174.72 um from their places in 1.1, in another order on the north, south and east edges (make pin-compare). The chip's routing to the block must be redone. The netlist, parasitics, GDS, timing models, insertion delays, antenna figures and power are new. Figures marked 1.3 come from make signoff13 SIGNOFF_RECORD=--record on the checkout of ab796a3 (runs, Release 1.3: memory request and reset mend).
+The block was laid out anew from synthesis on the outline of 1.1. The die, core, TopMetal1 straps and the edge and layer of every pin equal 1.1's, but the place stage places the pins against the new cell placement, so 116 of the 155 signal pins sit up to 305.28 um from their places in 1.1, in another order on the north, south and east edges (make pin-compare). The chip's routing to the block must be redone. The netlist, parasitics, GDS, timing models, insertion delays, antenna figures and power are new. Figures marked 1.3 come from make signoff13 SIGNOFF_RECORD=--record on the checkout of e8abba8 (runs, Release 1.3: short core reset).
 
 Release 1.2
 -----------
@@ -25,7 +25,7 @@ fbrx4 is the four-lane block for a sector that carries all 16 carriers: 32 strea
 
 Its module and hand-off views keep the name fbrx, so a chip that holds both blocks must rename one of them in its netlist, abstract, models and GDS.
 
-Figures in this section were measured on the second pass of fbrx4, the first with the mend of release 1.3, by make signoff4 SIGNOFF_RECORD=--record (runs, fbrx4: second pass, with the release 1.3 mend). They are not yet those of a release run.
+Figures in this section were measured on the layout of fbrx4 with the short core reset mend of release 1.3, by make signoff4 SIGNOFF_RECORD=--record on the checkout of e8abba8 (runs, Release 1.3: short core reset). They are not yet those of a release run.
 
 .. list-table::
    :header-rows: 1
@@ -41,36 +41,36 @@ Figures in this section were measured on the second pass of fbrx4, the first wit
      - 17.76, 18.90 to 3,777.12, 929.88 um
    * - s_axis pins, north edge, Metal2
      - x = 2,076.96 to 2,114.40 um
-     - x = 1,975.20 to 2,102.88 um
+     - x = 1,785.12 to 2,102.88 um
    * - m_axis pins, south edge, Metal2
-     - x = 558.24 to 922.08 um
-     - x = 769.44 to 1,024.80 um
+     - x = 638.88 to 910.56 um
+     - x = 785.76 to 1,028.64 um
    * - ring pins, west edge, Metal3
      - y = 658.98 to 674.94 um
      - y = 553.14 to 569.10 um
    * - clock and test pins, east edge, Metal3
-     - y = 375.90 to 693.42 um
-     - y = 375.90 to 909.30 um
+     - y = 375.90 to 544.74 um
+     - y = 375.90 to 902.58 um
    * - TopMetal1 straps
      - 56 VSS from x = 31.36 um and 55 VDD from x = 69.16 um, 75.6 um pitch, y = 18.3 to 1,035.9 um
      - 50 of each net, y = 18.3 to 930.5 um
    * - clk insertion, slow corner, with the 5% derate (make clock-report)
-     - 2.438 to 2.878 ns, mean 2.725 ns, spread 0.440 ns
-     - 2.392 to 2.876 ns, mean 2.706 ns, spread 0.484 ns
+     - 2.518 to 2.975 ns, mean 2.788 ns, spread 0.457 ns
+     - 2.486 to 2.947 ns, mean 2.795 ns, spread 0.461 ns
    * - clk insertion, typical and fast
-     - 1.611 to 1.875 ns, 1.129 to 1.311 ns
-     - 1.576 to 1.869 ns, 1.097 to 1.300 ns
+     - 1.666 to 1.944 ns, 1.167 to 1.354 ns
+     - 1.635 to 1.924 ns, 1.147 to 1.346 ns
    * - model clock tree arcs, clk rising, nominal
-     - 2.239 to 2.653 ns slow, 1.440 to 1.692 ns typical, 0.984 to 1.160 ns fast
-     - 2.128 to 2.585 ns slow, 1.367 to 1.647 ns typical, 0.930 to 1.125 ns fast
+     - 2.302 to 2.736 ns slow, 1.483 to 1.748 ns typical, 1.012 to 1.191 ns fast
+     - 2.155 to 2.589 ns slow, 1.399 to 1.674 ns typical, 0.963 to 1.154 ns fast
    * - power, typical corner, workload
-     - 50.2 mW, 14.8 mW of it in the clock network
-     - 42.0 mW, 13.2 mW
+     - 50.6 mW, 15.1 mW of it in the clock network
+     - 41.6 mW, 12.9 mW
    * - block's static drop, ideal straps
-     - 1.15 mV (0.10%) VDD, 0.95 mV (0.08%) VSS
-     - 2.40 mV, 0.87 mV
+     - 1.00 mV (0.08%) VDD, 1.06 mV (0.09%) VSS
+     - 1.25 mV, 0.80 mV
 
-The straps follow the rules of fbrx (2.2 um wide, VDD 37.8 um east of each VSS strap), so the chip's TopMetal2 grid lands on fbrx4 as on fbrx. Of the 36 mV drop budget, 34.8 mV on VDD and 35.0 mV on VSS are left to fbrx4's chip grid, bumps and package, and 33.6 mV and 35.1 mV to fbrx's.
+The straps follow the rules of fbrx (2.2 um wide, VDD 37.8 um east of each VSS strap), so the chip's TopMetal2 grid lands on fbrx4 as on fbrx. Of the 36 mV drop budget, 35.0 mV on VDD and 34.9 mV on VSS are left to fbrx4's chip grid, bumps and package, and 34.8 mV and 35.2 mV to fbrx's.
 
 Stream numbering
 ----------------

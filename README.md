@@ -12,26 +12,28 @@ The picture shows the layout of release 1.2, the signed-off layout of release 1.
 
 ![release 1.3 routed layout](doc/fbrx13_layout.png)
 
-Release 1.3 mends four faults of release 1.2 against the interface specification (runs, Release 1.3: memory request and reset mend). A deferred memory read made while symbols were processed could return a word of the other memory. A memory write answered done was lost when a core reset came before it reached the memory. An access cut off by a core reset could be answered done with words rebuilt from the reset state. A core reset could cut a tap or coefficient memory write, since the registers at the macro pins were cleared asynchronously while the macro clock ran. The mend is fbrx13/rtl.patch on release 1.2's patched sources, with tests of the first three faults in the ringstall, rearm and resets runs (fbrx13/tb.patch, fbrx13/model.patch), each seen failing on 1.2's RTL and passing on 1.3's. The fourth shows in the crossing check of the sign-off command, where rst_n reaches only the core's reset synchronizer, and the memory side takes the synchronized reset at clk edges through the three-flop chain u_memory_reset. Level fbrx13 lays the block out anew from synthesis on the outline of 1.1 (make signoff13), with the constraints in constraints/1.3.
+Release 1.3 mends four faults of release 1.2 against the interface specification (runs, Release 1.3: memory request and reset mend). A deferred memory read made while symbols were processed could return a word of the other memory. A memory write answered done was lost when a core reset came before it reached the memory. An access cut off by a core reset could be answered done with words rebuilt from the reset state. A core reset could cut a tap or coefficient memory write, since the registers at the macro pins were cleared asynchronously while the macro clock ran. The mend is fbrx13/rtl.patch on release 1.2's patched sources, with tests of the first three faults in the ringstall, rearm and resets runs (fbrx13/tb.patch, fbrx13/model.patch), each seen failing on 1.2's RTL and passing on 1.3's. The fourth shows in the crossing check of the sign-off command, where rst_n reaches only the core's reset synchronizer. The memory side takes the synchronized reset at clk edges through the three-flop chain u_memory_reset, so a core reset of any width, however short, reaches the whole memory request handshake, and the resets run cuts a tap write by a 2 ns core reset at every half period from 0 to 60 (runs, Release 1.3: short core reset). Level fbrx13 lays the block out anew from synthesis on the outline of 1.1 (make signoff13), with the constraints in constraints/1.3.
 
-**Status: signed off by a whole --record run, not released.** make eco LEVEL=fbrx13 built the layout from an empty build folder, and make signoff13 SIGNOFF_RECORD=--record SIGNOFF_JOBS=7 on the checkout of ab796a3, which kept every stage by its content stamp, gave SIGNOFF PASS on signoff/fbrx13.toml (29 checks, drc with the kit's extra rule sets in 6,507 s) and wrote the 15 fbrx13 rows of runs/signoff.csv; the own checks, the clock report and the views with their comparison passed (runs, Release 1.3: memory request and reset mend). No release run has been made. For the chip team: the register map and ID are those of 1.2; at power-up both resets must be asserted together for three clk cycles; the outline, straps and the edge and layer of every pin are 1.1's, but 113 of the 155 signal pins moved along their edges by up to 174.72 um, so the chip's routing to the block must be redone; the netlist, parasitics, GDS and timing models are new.
+**Status: signed off by a whole --record run, not released.** make eco LEVEL=fbrx13 laid the block out from synthesis, and make clock-slew sized up the drivers of two clock leaves. make signoff13 SIGNOFF_RECORD=--record SIGNOFF_JOBS=7 on the checkout of e8abba8, which kept every stage by its content stamp, gave SIGNOFF PASS on signoff/fbrx13.toml (29 checks, drc in 2,352 s without the kit's extra rule sets, as for fbrx4) and wrote the 15 fbrx13 rows of runs/signoff.csv; the own checks, the clock report and the views with their comparison passed (runs, Release 1.3: short core reset). No release run has been made. For the chip team: the register map and ID are those of 1.2; at power-up both resets must be asserted together for three clk cycles; the outline, straps and the edge and layer of every pin are 1.1's, but 116 of the 155 signal pins moved along their edges by up to 305.28 um, so the chip's routing to the block must be redone; the netlist, parasitics, GDS and timing models are new.
 
 | target (Requirements) | limit | 1.3 | 1.2 |
 |---|---|---|---|
-| setup, func | 9.708 ns, slow corner | +0.812 ns (+2.645 typical, +3.165 fast), +8.553 ns in shift | +0.746 ns |
-| hold | 0 ns at every corner | +0.057 ns fast, +0.118 typical, +0.182 slow | +0.056 ns fast |
-| core skew | 0.6 ns | 0.484 ns (own script, slow corner) | 0.399 ns |
-| SRAM clock lag | 0.3 ns | 0.095 ns | 0.032 ns |
+| setup, func | 9.708 ns, slow corner | +0.597 ns (+2.251 typical, +2.910 fast), +8.603 ns in shift | +0.746 ns |
+| hold | 0 ns at every corner | +0.033 ns fast, +0.067 typical, +0.131 slow | +0.056 ns fast |
+| clock pin slew | 150 ps at the typical corner | 117.2 ps worst (gen_lane[2].u_lane/round_y_index[2]) | 138.05 ps |
+| core skew | 0.6 ns | 0.461 ns (own script, slow corner) | 0.399 ns |
+| SRAM clock lag | 0.3 ns | 0.034 ns | 0.032 ns |
 | clock gating | at least 85% of flip-flops | 98.5% | 98.6% |
-| clock network power | 16 mW | 13.20 mW | 12.52 mW |
-| power | 45 mW goal | 41.98 mW at the typical corner in the workload (6.46 mW in the SRAMs) | 41.08 mW |
-| static IR drop | 3% per rail | 2.40 mV (0.20%) VDD, 0.87 mV VSS | 0.84, 0.81 mV |
+| clock network power | 16 mW | 12.90 mW | 12.52 mW |
+| power | 45 mW goal | 41.56 mW at the typical corner in the workload (6.46 mW in the SRAMs) | 41.08 mW |
+| static IR drop | 3% per rail | 1.25 mV (0.10%) VDD, 0.80 mV (0.07%) VSS | 0.84, 0.81 mV |
 | throughput | 24,000 cycles | 20,951 at N = 48; 23,361 in the worst mix with its trailer | same |
 | starting utilization | 53% | 53.10% of the core at the synthesized area | 52.94% |
 | scan | every flip-flop on a chain | 6,529 of 6,529 shifted through the eight chains | 6,520 of 6,520 |
 | reset | no control output unknown after reset | none in 1,500 cycles | none |
-| cells | at most 66,000 | 47,335 logic cells at synthesis, 60,243 placed and routed without fill | 47,059 logic cells |
-| coverage, mutants | 90% lines and branches | 99.88% lines, 99.30% branches; 28 of 30 and 19 of 20 control mutants caught | 99.9%, 99.3% |
+| cells | at most 66,000 | 47,331 logic cells at synthesis, 60,158 placed and routed without fill | 47,059 logic cells |
+| rtl check | every compare point proved | passes; 463 of 21,514 points rest on 20,000 random cycles | 460 of 21,475 |
+| coverage, mutants | 90% lines and branches | 99.88% lines, 99.31% branches; 28 of 30 and 19 of 20 control mutants caught | 99.9%, 99.3% |
 | views | within 0.010 ns of flat timing | check passed, every port within 0.010 ns | same |
 
 
@@ -41,28 +43,29 @@ Release 1.3 mends four faults of release 1.2 against the interface specification
 
 fbrx4 is the function of release 1.3 with LANES = 4: 32 streams, four banks along the south edge with a lane above each, the tap and coefficient memories on the north edge between lanes 1 and 2, and the pilot memory and the control region at the west end (Specification, Release 2.0: fbrx4). Its sources are release 1.3's patched copies with the patches in fbrx4/ applied, so rtl/, tb/ and the stage inputs of 1.1 and 1.2 are unchanged and make signoff and make eco-signoff still rebuild releases 1.1 and 1.2. Every flow, check and view target builds fbrx4 with LEVEL=fbrx4, and make signoff4 runs the whole of it. For the chip team it is a second block: a new outline of 4,218.24 x 1,054.62 um, 32 streams, seven SRAMs, and the ports and pin names of fbrx on the same edges.
 
-**Status: signed off by a whole --record run, not released.** fbrx4 was laid out again from synthesis on release 1.3's sources (runs, fbrx4: second pass, with the release 1.3 mend). make signoff4 SIGNOFF_RECORD=--record SIGNOFF_JOBS=8 on the checkout of 0412451 gave SIGNOFF PASS on signoff/fbrx4.toml (29 checks) and wrote the 15 fbrx4 rows of runs/signoff.csv, with the kit's extra DRC rule sets left out as a release of this size leaves them out, and the own checks, the clock report and the views with their comparison passed. No release run has been made.
+**Status: signed off by a whole --record run, not released.** make eco LEVEL=fbrx4 laid fbrx4 out from synthesis on release 1.3's sources, and make clock-slew found no clock pin to mend. make signoff4 SIGNOFF_RECORD=--record SIGNOFF_JOBS=7 on the checkout of e8abba8 gave SIGNOFF PASS on signoff/fbrx4.toml (29 checks) and wrote the 15 fbrx4 rows of runs/signoff.csv, with the kit's extra DRC rule sets left out as a release of this size leaves them out, and the own checks, the clock report and the views with their comparison passed (runs, Release 1.3: short core reset). No release run has been made.
 
-Figures of fbrx4's second pass beside release 1.3's, both from their make signoff --record runs.
+Figures of fbrx4 beside release 1.3's, both from their make signoff --record runs on e8abba8.
 
 | target (Requirements, fbrx4 limits) | limit | fbrx4 | 1.3 |
 |---|---|---|---|
-| setup, func | 9.708 ns, slow corner, 5% OCV, 0.3 ns uncertainty | +0.121 ns slow, +2.616 typical, +3.181 fast; +8.564 ns in shift | +0.812 ns; +8.553 in shift |
-| hold | 0 ns at every corner, 0.05 ns uncertainty | +0.056 ns fast, +0.111 typical, +0.201 slow | +0.057 ns fast |
+| setup, func | 9.708 ns, slow corner, 5% OCV, 0.3 ns uncertainty | +0.192 ns slow, +2.274 typical, +2.914 fast; +8.454 ns in shift | +0.597 ns; +8.603 in shift |
+| hold | 0 ns at every corner, 0.05 ns uncertainty | +0.069 ns fast, +0.140 typical, +0.205 slow | +0.033 ns fast |
+| clock pin slew | 150 ps at the typical corner | 71.3 ps worst | 117.2 ps |
 | slew, capacitance, fanout, port budgets | Liberty limits, fanout 8 on clocks; samples 4.4 ns, ready 5.3 ns, results 3.9 ns, ring 16 ns | electrical, clocks and slack checks pass in both modes at every corner | pass |
-| core skew | 0.6 ns | 0.440 ns slow (own script), 0.265 typical, 0.182 fast | 0.484 ns |
-| SRAM clock lag | 0.3 ns, all SRAMs | 0.107 ns worst of seven | 0.095 ns of six |
+| core skew | 0.6 ns | 0.457 ns slow (own script), 0.278 typical, 0.187 fast | 0.461 ns |
+| SRAM clock lag | 0.3 ns, all SRAMs | 0.055 ns worst of seven | 0.034 ns of six |
 | clock gating | at least 85% of flip-flops | 98.8% | 98.5% |
-| clock network power | 21 mW (fbrx4), 16 mW (fbrx) | 14.81 mW | 13.20 mW |
-| power | 60 mW goal; aim 54.8 mW, no more per stream than 1.2 | 50.24 mW at the typical corner in the workload, 1.57 mW per stream | 41.98 mW, 1.75 mW per stream |
+| clock network power | 21 mW (fbrx4), 16 mW (fbrx) | 15.14 mW | 12.90 mW |
+| power | 60 mW goal; aim 54.8 mW, no more per stream than 1.2 | 50.57 mW at the typical corner in the workload, 1.58 mW per stream | 41.56 mW, 1.73 mW per stream |
 | throughput | 24,000 cycles | 20,960 at N = 48 on 32 streams; 23,760 in the worst mix at 16 carriers with its trailer; 19,083 with three mixed groups | 20,951; 23,361 |
-| starting utilization | 53% | 52.97% of the core at the synthesized area, die 4.000 : 1 | 53.10% |
+| starting utilization | 53% | 52.96% of the core at the synthesized area, die 4.000 : 1 | 53.10% |
 | scan | every flip-flop on a chain, shifted at 25 MHz | 7,955 of 7,955 shifted through the eight chains | 6,529 of 6,529 |
 | reset | no control output unknown after reset | none in 1,500 cycles | none |
-| static IR drop | 3% per rail | 1.15 mV (0.10%) VDD, 0.95 mV (0.08%) VSS | 2.40, 0.87 mV |
-| cells | setting 66,000, bar 1.5 times | 63,254 at synthesis (58,470 logic cells); 73,810 placed and routed without fill | 47,335 logic cells |
-| rtl check | every compare point proved | passes; 575 of 26,203 points rest on 20,000 random cycles | 462 of 21,514 |
-| coverage, mutants | 90% lines and branches | 99.88% lines, 99.30% branches; 29 of 30 mutants and 20 of 20 control mutants caught | 99.88%, 99.30% |
+| static IR drop | 3% per rail | 1.00 mV (0.08%) VDD, 1.06 mV (0.09%) VSS | 1.25, 0.80 mV |
+| cells | setting 66,000, bar 1.5 times | 63,117 at synthesis (58,344 logic cells); 73,684 placed and routed without fill | 47,331 logic cells |
+| rtl check | every compare point proved | passes; 575 of 26,200 points rest on 20,000 random cycles | 463 of 21,514 |
+| coverage, mutants | 90% lines and branches | 99.88% lines, 99.31% branches; 29 of 30 mutants and 20 of 20 control mutants caught | 99.88%, 99.31% |
 | views | checked, within 0.010 ns of flat timing | check passed; every port within 0.010 ns in every corner and mode | same |
 
 ## RTL freeze
@@ -122,8 +125,8 @@ Figures of release 1.2 against 1.1's, from the release run of 1.2 (make eco-sign
 | 1.0 | 00a34c1 | first hand-off |
 | 1.1 | 54bc9a4 | same outline, pins, layers and TopMetal1 straps; antenna figures of 90 pins changed (run the chip's antenna check again); clk insertion 2.65 ns mean at the slow corner instead of 3.98 ns, so the chip's clock balance and the timing models must be taken anew; power 41.2 mW instead of 53.2 mW |
 | 1.2 | 2dee3a0 | no pin, outline, strap or antenna figure change; ID revision 0x02 and STATUS[4] saturated (sticky, write 1 to clear); new netlist, parasitics, GDS and timing models, whose clock tree arcs moved by at most 3 ps |
-| 1.3 | not released (signed off with --record on ab796a3) | carries the memory request and reset mend: deferred reads during processing return the addressed word, a write answered 0 lands across a core reset, an access cut by a core reset answers 2 or its own outcome, and a core reset acts on the tap and coefficient memories only at clk edges; both resets must be asserted together for three clk cycles at power-up; register map and ID (revision 0x02) as 1.2; same outline, straps, pin edges and layers, but 113 of 155 signal pins moved along their edges by up to 174.72 um; new netlist, parasitics, GDS, timing models and antenna figures; clk insertion 2.71 ns mean at the slow corner; power 42.0 mW |
-| 2.0 | not released | fbrx4, a second block with the function of 1.3 at four lanes (see Release 2.0) |
+| 1.3 | not released (signed off with --record on e8abba8) | carries the memory request and reset mend: deferred reads during processing return the addressed word, a write answered 0 lands across a core reset, an access cut by a core reset answers 2 or its own outcome, and a core reset of any width acts on the tap and coefficient memories, only at clk edges; both resets must be asserted together for three clk cycles at power-up; register map and ID (revision 0x02) as 1.2; same outline, straps, pin edges and layers, but 116 of 155 signal pins moved along their edges by up to 305.28 um; new netlist, parasitics, GDS, timing models and antenna figures; clk insertion 2.80 ns mean at the slow corner; power 41.6 mW |
+| 2.0 | not released (signed off with --record on e8abba8) | fbrx4, a second block with the function of 1.3 at four lanes (see Release 2.0) |
 
 Figures of 1.1 are in the targets above and in runs (Release 1.1: clock power recovery), against 1.0's: 2,946 clock cells on clk instead of 3,642, 691 hold buffers instead of 1,076, mean insertion at the slow corner 2.654 ns instead of 3.979 ns, core skew 0.397 ns instead of 0.572 ns. The timing models, the insertion delays and the power of the integration notes are 1.1's.
 
@@ -153,6 +156,7 @@ The project needs the machine's `signoff` command (the sign-off, configured in s
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages; a stage is redone when the content of its inputs changes |
 | `make layout` | the flow to GDS, with a picture of its routed database |
 | `make eco` | the scripted ECO on the routed database (variant eco), whose result is signed off: cells with slow edges on setup paths, port buffers, pins over their limits, clock padding buffers before more than four registers, and hold, found by query on an extraction made as sign-off makes it |
+| `make clock-slew` | for fbrx13 and fbrx4, the stage after the ECO that sizes up the leaf driver of every register clock pin over 145 ps at the typical corner, in the ECO's variant (flow/clock_slew.tcl) |
 | `make checks` | the project's own checks (scan shift, reset X, skew, SRAM clock, gating share, clock network power, utilization) |
 | `make checks-fail` | shows each own check failing on its bad input |
 | `make clock-report` | insertion delay, core and lane skew, SRAM and ring_clk arrivals at every corner, and the clock network's cells and power |
@@ -214,12 +218,13 @@ make views writes them into build/views (Integration notes, Hand-off views):
 
 ## Open items
 
-- fbrx4's ECO splits u_intake/write_stream[1], which starts its worst setup paths, with an sg13g2_buf_1 that it sizes before the split, so its slack falls from +0.493 to +0.121 ns (met). Sizing the new fanout buffers after the split would keep the margin; flow/eco.tcl is a stage input of release 1.1 and is unchanged.
-- fbrx4's sign-off leaves out the kit's extra DRC rule sets, as its release run will; fbrx13's --record run ran them and passed.
+- fbrx4's ECO splits nets over the fanout limit with sg13g2_buf_1 after it has sized the cells on setup paths, so its slack falls from +0.852 to +0.192 ns (met), with the worst path ending at the clock gate enables of u_intake/gen_fifo[2]; which of the three split nets lies on it was not traced. Sizing the new fanout buffers after the split would keep the margin; flow/eco.tcl is a stage input of release 1.1 and is unchanged.
+- flow/clock_slew.tcl repeats the incremental routing of flow/eco.tcl, since flow/eco.tcl is a stage input of release 1.1 and stays as it is.
+- The sign-off runs of fbrx13 and fbrx4 leave out the kit's extra DRC rule sets, as their release runs will; they have not been run on the present layouts.
 - Release 1.3 is signed off by a --record run but not released: no release run on a clean checkout has been made.
-- Release 1.3's pins are on the edges and layers of 1.1 but not in its places (113 of 155 moved by up to 174.72 um), because the place stage places them against each layout's cells. A chip built for 1.1 or 1.2 must route to 1.3 again. Holding the pins of 1.1 would need a run with them fixed.
+- Release 1.3's pins are on the edges and layers of 1.1 but not in its places (116 of 155 moved by up to 305.28 um), because the place stage places them against each layout's cells. A chip built for 1.1 or 1.2 must route to 1.3 again. Holding the pins of 1.1 would need a run with them fixed.
 - Release 1.3 reads ID revision 0x02, as 1.2 does, so host software cannot tell the two apart by the ID.
-- Residual hazards of the mend, found by reasoning and not tested: the pipeline's coefficient read is reset at clk edges, but other registers upstream of the issue decision (access strobe synchronizer, pipeline state) are still cleared asynchronously, so a reset that falls within the setup window of the same edge as a new access can still give that one access's held response words torn values while its acknowledge pulse is caught; and the power-up clear of the memory request needs both resets asserted together for three clk cycles, which the bench does at its start but no run varies.
+- Residual hazards of the mend, found by reasoning and not tested: the pipeline's coefficient read is reset at clk edges, but other registers upstream of the issue decision (access strobe synchronizer, pipeline state) are still cleared asynchronously, so a reset that falls within the setup window of the same edge as a new access can still give that one access's held response words torn values while its acknowledge pulse is caught; and the power-up clear of the memory request needs both resets asserted together for three clk cycles, which the bench does at its start but no run varies. The resets run gives the short core reset only across tap writes: across a coefficient write, a deferred read or sample traffic it was not run.
 - constraints/1.3 repeats the constraints of releases 1.0 to 1.2 apart from two reasons, because the files of 1.1 and 1.2 stay as they were built.
 - fbrx4 (release 2.0) has no release run on a clean checkout.
 - fbrx4's module and hand-off views keep the name fbrx, so a chip that holds both blocks must rename one of them (Integration notes, Release 2.0: fbrx4).
