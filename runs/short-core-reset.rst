@@ -237,4 +237,4 @@ Not run
 - Variations of the power-up clear, which the bench gives once at the start of every run.
 - The kit's extra DRC rule sets on either new layout.
 
-flow/clock_slew.tcl repeats the incremental routing of flow/eco.tcl, since flow/eco.tcl is a stage input of release 1.1 and stays as it is.
+flow/clock_slew.tcl repeats the incremental routing of flow/eco.tcl and eco/flag.tcl (duplicates lists both pairs), since those are stage inputs of releases 1.1 and 1.2 and stay as they are.

@@ -219,7 +219,7 @@ make views writes them into build/views (Integration notes, Hand-off views):
 ## Open items
 
 - fbrx4's ECO splits nets over the fanout limit with sg13g2_buf_1 after it has sized the cells on setup paths, so its slack falls from +0.852 to +0.192 ns (met), with the worst path ending at the clock gate enables of u_intake/gen_fifo[2]; which of the three split nets lies on it was not traced. Sizing the new fanout buffers after the split would keep the margin; flow/eco.tcl is a stage input of release 1.1 and is unchanged.
-- flow/clock_slew.tcl repeats the incremental routing of flow/eco.tcl, since flow/eco.tcl is a stage input of release 1.1 and stays as it is.
+- flow/clock_slew.tcl repeats the incremental routing of flow/eco.tcl and eco/flag.tcl, since those are stage inputs of releases 1.1 and 1.2 and stay as they are.
 - The sign-off runs of fbrx13 and fbrx4 leave out the kit's extra DRC rule sets, as their release runs will; they have not been run on the present layouts.
 - Release 1.3 is signed off by a --record run but not released: no release run on a clean checkout has been made.
 - Release 1.3's pins are on the edges and layers of 1.1 but not in its places (116 of 155 moved by up to 305.28 um), because the place stage places them against each layout's cells. A chip built for 1.1 or 1.2 must route to 1.3 again. Holding the pins of 1.1 would need a run with them fixed.
